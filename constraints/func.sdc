@@ -65,6 +65,17 @@ set_input_delay {*}$ring_mean -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_mean -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_mean -min 0 [get_ports ring_out_*]
 
+# SCAN PORTS
+# scan_en is held low, so the chains do not shift here, but scan_in still
+# reaches the first flops' scan inputs and scan_out is driven by the last
+# flops. They take the DMA budgets against pclk, so that no port is left
+# without a bound; a chain end in the ring domain is bounded as a crossing
+# below.
+set_input_delay {*}$pclk_mean -max 455 [get_ports scan_in*]
+set_input_delay {*}$pclk_mean -min 0 [get_ports scan_in*]
+set_output_delay {*}$pclk_mean -max 410 [get_ports scan_out*]
+set_output_delay {*}$pclk_mean -min 0 [get_ports scan_out*]
+
 # RESETS
 # prst_n is asynchronous to pclk and enters through the reset synchronizer.
 # Bound its wire to the first stage to one pclk period.

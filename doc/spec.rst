@@ -590,6 +590,10 @@ Timing budgets
      - 410 ps before the next edge
    * - ring ports
      - 5 ns against ring_clk
+   * - scan_in and scan_out in func and capture
+     - 455 ps in, 410 ps out, against pclk (scan_en low, chains still)
+   * - every port in shift
+     - 2 ns each way in the 5 ns shift period
    * - placed worst setup slack before routing
      - within 45 ps of zero (5% of the period), func at SS
    * - Vt mix
@@ -653,8 +657,30 @@ Power grid and IR drop
 
 M1 and M2 rails, straps on M5 to M9, and an M8/M9 mesh fed by bumps on a
 50 um pitch, VDD and VSS alternating in a checkerboard. The SRAMs' M4
-supply pins are joined from M5. The bump points, on M9 under each bump,
-are generated from the outline by the flow.
+supply pins are joined from M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps (width, pitch for each net)
+   * - M1, M2
+     - cell rails, 18 nm
+   * - M5
+     - 0.12 um, 2.7 um
+   * - M6
+     - 0.288 um, 5.4 um
+   * - M7
+     - 0.544 um, 5.4 um
+   * - M8, M9
+     - 1.6 um, 6.4 um (power only)
+
+The bump array is centred on the die, with as many columns and rows as
+the outline holds at 50 um, so the outer bumps stand about half a pitch in
+from the edges. Each 16 um bump pad joins every M9 strap of its net that it
+covers, at five points over its height. The flow writes these feed points
+from the outline and the routed straps, for sign-off and for the shift IR
+script alike.
 
 Static drop must stay within 3% per rail at 1.25 times the sustained
 workload's power. Drop is linear in current, so at the workload's own power
