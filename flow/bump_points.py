@@ -26,34 +26,38 @@ def straps(text, net):
 
 
 def points(text):
-    """Bumps on a 50 um pitch, VDD and VSS alternating in a checkerboard.
+    """Bumps on a 50 um pitch over the die, VDD and VSS alternating in a checkerboard.
 
-    Bump columns stand on every other VDD strap, each with the nearest VSS
-    strap, and rows start half a pitch above the straps' lower end. Each
-    bump feeds its own net's strap at points spread over the pad, since M9
-    is thin enough that a single point would overstate the drop.
+    The array is centred on the die, with as many columns and rows as the
+    outline holds at that pitch, so that the outer bumps stand about half a
+    pitch in from the edges. Each 16 um pad joins every M9 strap of its
+    net that it covers, at points spread over the pad's height, since M9 is
+    thin enough that a single point would overstate the drop.
     """
-    power, ground = straps(text, "VDD"), straps(text, "VSS")
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    # Of the two ways to take every other strap, the one that leaves the
-    # smaller gap to the die's east or west edge.
-    choices = [sorted(power)[start::2] for start in (0, 1)]
-    columns = min(choices, key=lambda chosen: max(chosen[0] - die[0], die[2] - chosen[-1]))
-    low, high = power[columns[0]]
-    rows = []
-    y = low + BUMP_PITCH_UM / 2
-    while y < high:
-        rows.append(y)
-        y += BUMP_PITCH_UM
+    width, height = die[2] - die[0], die[3] - die[1]
+    columns = max(1, round(width / BUMP_PITCH_UM))
+    rows = max(1, round(height / BUMP_PITCH_UM))
+    left = die[0] + (width - (columns - 1) * BUMP_PITCH_UM) / 2
+    bottom = die[1] + (height - (rows - 1) * BUMP_PITCH_UM) / 2
+    straps_of = {"VDD": straps(text, "VDD"), "VSS": straps(text, "VSS")}
     feeds = {"VDD": [], "VSS": []}
-    for column, x in enumerate(columns):
-        beside = min(ground, key=lambda other: abs(other - x))
-        for row, y in enumerate(rows):
-            net, strap = ("VDD", x) if (column + row) % 2 == 0 else ("VSS", beside)
-            for step in range(POINTS_PER_PAD):
-                feeds[net].append((strap, y - PAD_UM / 2 + step * PAD_UM / (POINTS_PER_PAD - 1)))
-    return feeds
+    for column in range(columns):
+        for row in range(rows):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            x, y = left + column * BUMP_PITCH_UM, bottom + row * BUMP_PITCH_UM
+            under = sorted(strap for strap in straps_of[net] if abs(strap - x) <= PAD_UM / 2)
+            if not under:
+                sys.exit(f"bump points: no {net} strap on M9 under the bump at ({x:.1f}, {y:.1f}) um")
+            for strap in under:
+                low, high = straps_of[net][strap]
+                for step in range(POINTS_PER_PAD):
+                    point = y - PAD_UM / 2 + step * PAD_UM / (POINTS_PER_PAD - 1)
+                    if not low <= point <= high:
+                        sys.exit(f"bump points: the bump at ({x:.1f}, {y:.1f}) um reaches past the {net} strap at x = {strap:.3f}")
+                    feeds[net].append((strap, point))
+    return feeds, columns * rows
 
 
 def toml_lines(feeds):
@@ -68,11 +72,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="the sign-off configuration whose [power] sources are held to the layout")
+    parser.add_argument("--points", help="also write the feed points as lines of net, x and y, for the shift IR check")
     parser.add_argument("--write", action="store_true", help="rewrite the sources lines instead of comparing them")
     args = parser.parse_args()
 
     with open(args.def_file) as file:
-        wanted = toml_lines(points(file.read()))
+        feeds, bumps = points(file.read())
+    wanted = toml_lines(feeds)
+    if args.points:
+        with open(args.points, "w") as file:
+            file.write("# Supply feed points (net, x and y in um) under the bumps, written by flow/bump_points.py.\n")
+            for net in ("VDD", "VSS"):
+                file.writelines(f"{net} {x:.3f} {y:.3f}\n" for x, y in feeds[net])
     with open(args.config) as file:
         config = file.read().splitlines()
     present = [line for line in config if line.startswith("sources.")]
@@ -86,8 +97,7 @@ def main():
         print(f"bump points: {args.config} rewritten")
     elif present != wanted:
         sys.exit(f"bump points: {args.config} [power] sources differ from the layout's; run make bump-points")
-    counts = [line.count('["M9"') // POINTS_PER_PAD for line in wanted]
-    print(f"bump points: {counts[0]} VDD and {counts[1]} VSS bumps, {POINTS_PER_PAD} points each")
+    print(f"bump points: {bumps} bumps, {len(feeds['VDD'])} VDD and {len(feeds['VSS'])} VSS feed points")
 
 
 if __name__ == "__main__":

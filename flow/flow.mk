@@ -195,9 +195,11 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	rm $(FINAL_DIR)/drawing.png
 
 # The sign-off configuration's supply feed points follow the outline and
-# the M9 straps; this rewrites them from the routed layout.
+# the M9 straps; this rewrites them from the routed layout, and writes the
+# same points for the shift IR check.
+FINAL_FEEDS := $(FINAL_DIR)/$(DESIGN_TOP).feeds.txt
 bump-points: $(FINAL_GDS)
-	python3 flow/bump_points.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG) --write
+	python3 flow/bump_points.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG) --points $(FINAL_FEEDS) --write
 
 # SIGN-OFF
 # Every check of the sign-off command on the final layout, once its feed
@@ -205,11 +207,14 @@ bump-points: $(FINAL_GDS)
 # The views and the project's own checks run even when the command fails,
 # and make still fails then.
 signoff: final
-	python3 flow/bump_points.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG)
+	python3 flow/bump_points.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG) --points $(FINAL_FEEDS)
 	$(MAKE) --no-print-directory -k signoff-run views check-scripts
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan_en held low.

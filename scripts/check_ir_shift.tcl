@@ -72,8 +72,9 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # BUMPS
-# The flow's bump list where it exists, as lines of net, x and y in um;
-# otherwise a 50 um array over the die, VDD and VSS alternating in a
+# The flow's feed points where given (lines of net, x and y in um: the
+# points under each bump that sign-off's configuration uses too); otherwise
+# bump centres on a 50 um array over the die, VDD and VSS alternating in a
 # checkerboard.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bumps {}
@@ -120,7 +121,7 @@ if {$supply eq ""} {
   cannot_run $check_name "no nominal voltage in the libraries"
 }
 
-# Each bump feeds its net at the nearest point of that net's M9 straps.
+# Each point feeds its net at the nearest point of that net's M9 straps.
 set m9 [[ord::get_db_tech] findLayer M9]
 set worst_snap 0.0
 foreach net_name {VDD VSS} {
@@ -191,13 +192,13 @@ foreach net_name {VDD VSS} {
   }
   set drop_volts [expr {$drop * ($unit eq "mV" ? 1e-3 : ($unit eq "uV" ? 1e-6 : 1.0))}]
   set percent [expr {100.0 * $drop_volts / $supply}]
-  lappend figures [format "%s %.2f%% (%.1f mV, %d bumps)" $net_name $percent [expr {$drop_volts * 1e3}] $count($net_name)]
+  lappend figures [format "%s %.2f%% (%.1f mV, %d feed points)" $net_name $percent [expr {$drop_volts * 1e3}] $count($net_name)]
   if {$percent > $drop_limit} {
     lappend failures $net_name
   }
 }
 
-set summary [format "%s, at most %.1f%%; %.3f mW with %d flop outputs at %.1f toggles a shift cycle and %d SRAMs at +%.1f mW, %s; bumps from %s, fed within %.1f um" \
+set summary [format "%s, at most %.1f%%; %.3f mW with %d flop outputs at %.1f toggles a shift cycle and %d SRAMs at +%.1f mW, %s; feed points from %s, each within %.1f um of a strap" \
   [join $figures ", "] $drop_limit $total_mw $toggled $flop_activity $macro_count $sram_shift_mw $wires $bump_source $worst_snap]
 report_result $check_name $summary [expr {[llength $failures] == 0}]
 exit [expr {[llength $failures] == 0 ? 0 : 1}]

@@ -25,9 +25,15 @@ CHECK_SYNTH_NETLIST ?= build/flow/synth/$(DESIGN_TOP).v
 CHECK_MODES ?= func shift capture
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
 
-# Bump list of the flow (lines of net, x and y in um); left empty, the IR
-# check places bumps on a 50 um checkerboard over the die.
+# Supply feed points (lines of net, x and y in um). The routed layout's are
+# written with the sign-off configuration's by flow/bump_points.py; left
+# empty at an earlier stage, the IR check places one point at each bump of
+# a 50 um checkerboard over the die.
+ifeq ($(CHECK_STAGE),final)
+CHECK_BUMPS ?= $(CHECK_LAYOUT_DIR)/$(DESIGN_TOP).feeds.txt
+else
 CHECK_BUMPS ?=
+endif
 
 # Parasitics of a corner: the flow's SPEF where it exists, else the routed
 # wires extracted by the check itself, and before routing an estimate.
