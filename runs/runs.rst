@@ -94,3 +94,27 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r05_whole_signoff.rst
+   * - r06
+     - bd77c33 (RTL of f87a48a)
+     - routed, GDS
+     - 48
+     - 92,224 (+14 macros)
+     - 14,880
+     - +24.1 (sign-off, r07)
+     - 0
+     - +5.7 (FF)
+     - 72 edges over adjusted capacity, none full
+     - 0
+     - r06_dense_grid_and_scan_budgets.rst
+   * - r07
+     - bd77c33
+     - make signoff from a clean checkout, whole sign-off run on r06
+     - 48
+     - 92,224 (+14 macros)
+     - 14,880
+     - +24.1
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - r07_clean_make_signoff.rst
