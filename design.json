@@ -76,7 +76,7 @@
       "+case=late_dma",
       "+case=ring_traffic",
       "+case=test_mode",
-      "+case=reset_pclk",
+      "+case=reset_pclk_long",
       "+case=reset_ring",
       "+case=reset_cdc"
     ]

@@ -1436,7 +1436,7 @@ module peony_s3d_tb;
           post_barrier(record[15:0]);
         end
         RING_RESET: begin
-          apply_reset(record[0], record[1], record[31:16], record[15:4]);
+          apply_reset(record[0], record[1], record[31:16], record[15:4], record[2]);
         end
         RING_DRAIN: begin
           while (!outputs_drained(record[31:0]))
@@ -1483,10 +1483,15 @@ module peony_s3d_tb;
   // edge before the domain leaves reset, so that a barrier posted next is
   // seen by the drivers in the first cycle after the reset ends. A ring
   // reset returns just after the domain leaves reset, so the next packet's
-  // first byte arrives in the first cycle after it.
-  task automatic apply_reset(bit pclk_domain, bit ring_domain, int length, int pclk_delay);
+  // first byte arrives in the first cycle after it. A pclk reset alone may
+  // instead return as prst_n falls, so that packets go on during it.
+  task automatic apply_reset(bit pclk_domain, bit ring_domain, int length, int pclk_delay, bit ring_goes_on);
     if (!pclk_domain && !ring_domain) begin
       fail($sformatf("ring record %0d: reset of no domain", ring_index));
+      return;
+    end
+    if (ring_goes_on && ring_domain) begin
+      fail($sformatf("ring record %0d: packets cannot go on during a ring reset", ring_index));
       return;
     end
     if (length < 1)
@@ -1505,6 +1510,12 @@ module peony_s3d_tb;
       ring_aligned = 1'b0;
     end else begin
       ring_align();
+    end
+    if (ring_goes_on) begin
+      fork
+        pclk_reset_pulse(length);
+      join_none
+      return;
     end
     fork
       if (pclk_domain)

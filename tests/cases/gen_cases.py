@@ -181,12 +181,13 @@ class Case:
         self.ring.append(f"{(RING_POST << 36) | barrier:010x}")
         return barrier
 
-    def reset(self, pclk, ring, length=8, delay=0):
+    def reset(self, pclk, ring, length=8, delay=0, ring_goes_on=0):
         if ring:
             self.model.ring_reset()
         if pclk:
             self.model.pclk_reset()
-        self.ring.append(f"{(RING_RESET << 36) | (length << 16) | (delay << 4) | (ring << 1) | pclk:010x}")
+        flags = (ring_goes_on << 2) | (ring << 1) | pclk
+        self.ring.append(f"{(RING_RESET << 36) | (length << 16) | (delay << 4) | flags:010x}")
 
     def drain(self):
         outputs = self.model.outputs[0]
@@ -865,8 +866,8 @@ def case_test_mode():
     return case
 
 
-def case_reset_pclk():
-    case = Case("reset_pclk")
+def case_reset_pclk(long_reset=False):
+    case = Case("reset_pclk_long" if long_reset else "reset_pclk")
     regions = {0: (400, 1999, 0, 5, 0), 1: (2400, 3839, 0, 5, 1)}
     config = base_config(4, 1, (1, 1), place_margin=8)
     config.update(regions_config(regions))
@@ -925,6 +926,28 @@ def case_reset_pclk():
     check(boundary(case, 3)["frame_count"] == 1 and boundary(case, 3)["place"][0] == -2,
           f"reset_pclk after reset {boundary(case, 3)}")
     check(boundary(case, 4)["frame_results"][:2] == [33, 52], f"reset_pclk results {boundary(case, 4)}")
+    if not long_reset:
+        return case
+
+    # LONG RESET WITH A WRITE IN FLIGHT
+    # prst_n stays low for 400 cycles while the ring writes CONTROL and then
+    # reads ID, so the parser has moved on long before the pclk side takes
+    # the held write. Every later write is refused until that handshake
+    # ends, and the bench sends it again.
+    case.reset(pclk=1, ring=0, length=400, ring_goes_on=1)
+    case.write(ADDR_CONTROL, 1)
+    case.read(ADDR_ID)
+    case.configure(base_config(4, 1, (0, 0)))
+    ready = case.settle_and_post()
+    case.video_wait(ready)
+    case.send_frame(scene, 4)
+    barrier, marks = status_marks(case)
+    case.send_frame(scene, 1, marks)
+    case.ring_wait(barrier)
+    case.ring_idle(SETTLE)
+    case.read(ADDR_CONTROL)
+    case.read(ADDR_FRAME_COUNT)
+    check(boundary(case, 6)["frame_count"] == 2, f"reset_pclk_long after the long reset {boundary(case, 6)}")
     return case
 
 
@@ -1177,6 +1200,7 @@ CASES = {
     "ring_traffic": case_ring_traffic,
     "test_mode": case_test_mode,
     "reset_pclk": case_reset_pclk,
+    "reset_pclk_long": lambda: case_reset_pclk(long_reset=True),
     "reset_ring": case_reset_ring,
     "reset_cdc": case_reset_cdc,
 }
