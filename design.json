@@ -77,7 +77,7 @@
       "+case=ring_traffic",
       "+case=test_mode",
       "+case=reset_pclk_long",
-      "+case=reset_ring",
+      "+case=reset_ring_cut",
       "+case=reset_cdc"
     ]
   },

@@ -60,6 +60,7 @@ module peony_s3d_tb;
   localparam logic [3:0] RING_RAW   = 4'd7;
   localparam logic [3:0] RING_TEST  = 4'd8;
   localparam logic [3:0] RING_RAW_LAST = 4'd9;
+  localparam logic [3:0] RING_PCLK  = 4'd10;
   localparam logic [3:0] EXPECT_BEAT = 4'd0;
   localparam logic [3:0] EXPECT_LINE = 4'd1;
   localparam logic [3:0] EXPECT_SKIP = 4'd2;
@@ -540,12 +541,18 @@ module peony_s3d_tb;
 
   // CLOCK GENERATORS
   // The high and low phases are whole picoseconds that add up to the period.
-  initial begin : pclk_generator
-    int period_ps;
-    wait (set_up);
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+  // A ring record may slow pclk for a while and then give back the run's
+  // period (0).
+  task automatic set_pclk_period(int period_ps);
+    if (period_ps == 0)
+      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     pclk_high_ns = real'(period_ps / 2) / 1000.0;
     pclk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+  endtask
+
+  initial begin : pclk_generator
+    wait (set_up);
+    set_pclk_period(0);
     forever begin
       if (clocks_stop) begin
         pclk_parked = 1'b1;
@@ -1454,6 +1461,9 @@ module peony_s3d_tb;
         end
         RING_TEST: begin
           change_test_mode(record[0]);
+        end
+        RING_PCLK: begin
+          set_pclk_period(record[31:0]);
         end
         RECORD_END: begin
           while (packets_returned != packets_sent)

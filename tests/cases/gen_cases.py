@@ -24,7 +24,7 @@ CANDIDATES = 48  # the RTL default
 VIDEO_WAIT, VIDEO_POST, VIDEO_END = 1, 2, 15
 DMA_WAIT, DMA_END = 4, 15
 RING_WRITE, RING_READ, RING_IDLE, RING_WAIT, RING_POST = 0, 1, 2, 3, 4
-RING_RESET, RING_DRAIN, RING_RAW, RING_TEST_MODE, RING_RAW_LAST, RING_END = 5, 6, 7, 8, 9, 15
+RING_RESET, RING_DRAIN, RING_RAW, RING_TEST_MODE, RING_RAW_LAST, RING_PCLK, RING_END = 5, 6, 7, 8, 9, 10, 15
 EXPECT_LINE, EXPECT_SKIP, EXPECT_END = 1, 2, 15
 
 # Settling time after the last configuration or palette write before a
@@ -198,6 +198,10 @@ class Case:
 
     def test_mode(self, value):
         self.ring.append(f"{(RING_TEST_MODE << 36) | value:010x}")
+
+    def pclk_period(self, picoseconds):
+        """Run pclk at another period from here on, 0 for the run's own."""
+        self.ring.append(f"{(RING_PCLK << 36) | picoseconds:010x}")
 
     # video and DMA records
 
@@ -951,8 +955,8 @@ def case_reset_pclk(long_reset=False):
     return case
 
 
-def case_reset_ring():
-    case = Case("reset_ring")
+def case_reset_ring(cut=False):
+    case = Case("reset_ring_cut" if cut else "reset_ring")
     regions = {0: (500, 2500, 0, 3, 0)}
     config = base_config(4, 1, (1, 0), place_margin=10, default_place=(-4, 0))
     config.update(regions_config(regions))
@@ -973,7 +977,18 @@ def case_reset_ring():
     case.read_status((0,))
     case.read(ADDR_CONTROL)
     case.ring_idle(SETTLE)
+    if cut:
+        # Palette 0 entry 1 is written again with its own value, and the
+        # ring reset cuts that handshake. pclk runs at 36 ns, so the pclk
+        # side takes the held word only after the reset has cleared the
+        # staging registers. Applied or lost, the entry stays the same.
+        case.pclk_period(36000)
+        for component in range(3):
+            case.write(ADDR_STAGE + component, PALETTE_COLOURS[1][component])
+        case.write(palette_address(0, 1, 3), PALETTE_ALPHAS[0][1])
     case.reset(pclk=0, ring=1)
+    if cut:
+        case.pclk_period(0)
     case.read(ADDR_CONTROL)
     case.read(ADDR_DEPTH + 1)
     case.read(ADDR_FRAME_COUNT)
@@ -1202,6 +1217,7 @@ CASES = {
     "reset_pclk": case_reset_pclk,
     "reset_pclk_long": lambda: case_reset_pclk(long_reset=True),
     "reset_ring": case_reset_ring,
+    "reset_ring_cut": lambda: case_reset_ring(cut=True),
     "reset_cdc": case_reset_cdc,
 }
 
