@@ -450,7 +450,10 @@ Clocks and modes
      - 5 ns
      - scan group g in shift, rising at 1.25 g ns, high 0.625 ns
 
-pclk and ring_clk are asynchronous. Every group clock tree is driven by a
+pclk and ring_clk are asynchronous, with no ratio between them. Either
+may run slower than its period above, or stop for a while, and the
+configuration and status handshakes still complete or are cut whole by a
+reset, never half applied. Every group clock tree is driven by a
 mux, ``scan_en ? shift_clk(g) : pclk``, and the ring domain by
 ``scan_en ? shift_clk3 : ring_clk``.
 

@@ -73,7 +73,7 @@ for plusargs in bench["plusargs"]:
 PY
 )
   else
-    RUNS=(workload sbs_edges overlap abutting depth_steps stalls late_dma ring_traffic test_mode reset_pclk reset_ring reset_cdc)
+    RUNS=(workload sbs_edges overlap abutting depth_steps stalls late_dma ring_traffic test_mode reset_pclk_long reset_ring_cut reset_cdc)
   fi
 fi
 
