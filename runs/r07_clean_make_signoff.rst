@@ -105,4 +105,4 @@ and 15 of 20 caught):
 * rtl/s3d_ring.sv:299, the held palette colour taken on every cycle
 * rtl/s3d_palette.sv:160, the palette queue's valid stuck at 1
 
-Each needs a better test; none is answered yet.
+Each needs a better test; r09 takes them up.

@@ -118,3 +118,27 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r07_clean_make_signoff.rst
+   * - r08
+     - 24624bc
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - 48
+     - 92,224 (+14 macros)
+     - 14,880
+     - +24.1
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - r08_clean_make_signoff_pass.rst
+   * - r09
+     - 218b8b8, 51290f3
+     - bench, coverage, mutants and gate-level runs with two new bench cases
+     - 48
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r09_mutant_survivors.rst
