@@ -142,3 +142,27 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - r09_mutant_survivors.rst
+   * - r11a
+     - 4cf1da0, fractional cells allowed (scratch)
+     - floorplan refused (under 47% utilisation)
+     - 48
+     - 77,146 (synthesis)
+     - 11,014
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r11_size_attempts.rst
+   * - r11b
+     - 4cf1da0, clock gates inferred (scratch)
+     - clock trees
+     - 48
+     - 84,068 (+14 macros)
+     - -
+     - +14.0 (flow estimate)
+     - 0
+     - +5.8 (FF)
+     - -
+     - -
+     - r11_size_attempts.rst
