@@ -142,6 +142,18 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - r09_mutant_survivors.rst
+   * - r10
+     - 4cf1da0
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - 48
+     - 92,224 (+14 macros)
+     - 14,880
+     - +24.1
+     - 0
+     - +5.7 (FF)
+     - -
+     - 0
+     - r10_clean_make_signoff_head.rst
    * - r11a
      - 4cf1da0, fractional cells allowed (scratch)
      - floorplan refused (under 47% utilisation)

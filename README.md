@@ -20,39 +20,38 @@ and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Signed off at 24624bc.** `make signoff` from a clean checkout of
-commit 24624bc rebuilt the design from RTL to GDS and ended SIGNOFF PASS
-(run r08): every check of the sign-off command passed in func, shift and
-capture at SS, TT and FF, and the project's own checks passed. Later
-commits change only bench runs, wording of the specification and records.
-For them the bench, coverage, mutants and gate-level checks were run again
-with `--only` (r09), and CI passed; the whole run was not repeated.
+**Signed off at 4cf1da0.** `make signoff` from a clean checkout of
+commit 4cf1da0 rebuilt the design from RTL to GDS and ended SIGNOFF PASS
+(run r10, signoff 1.6d): every check of the sign-off command passed in
+func, shift and capture at SS, TT and FF, and the project's own checks
+passed. Later commits change only records, the text of the pending row
+and this file.
 
 The RTL is frozen at commit 964cedc (48 candidates, die 249.9 x 202.0 um);
 one later change (f87a48a, the reset bypass built from kit cells) answers a
 sign-off crossing failure. The floorplan derives the outline from the
 netlist, which gives a die of 249.0 x 201.4 um for f87a48a onwards. The
-figures below come from the layout of
-bd77c33 (r06) and its whole sign-off run in `make signoff` from a clean
-checkout (r07); runs/signoff.csv holds r07's recorded figures.
+RTL, constraints and flow have not changed since bd77c33 (r06); the whole
+sign-off runs of r07, r08 and r10 gave the same figures, and runs/signoff.csv holds r07's
+recorded figures. The table gives r10's.
 
 | target | measured | run, commit |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode | setup +24.1 ps (func and capture), +271.6 ps (shift), at SS with extracted parasitics | r07, bd77c33 |
-| hold clean at FF and SS, every mode | hold +5.7 ps (FF), +17.3 ps (SS) | r07, bd77c33 |
-| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r07, bd77c33 |
-| video in to packed out at most 12 cycles | 11 cycles | r07, bd77c33 |
-| about 50,000 placed instances, CANDIDATES 48 to 80 | **missed**: 92,224 standard cells and 14 macros at 48, the setting nearest the estimate | r06, bd77c33 |
+| pclk 1.1 GHz at SS, every mode | setup +24.1 ps (func and capture), +271.6 ps (shift), at SS with extracted parasitics | r10, 4cf1da0 |
+| hold clean at FF and SS, every mode | hold +5.7 ps (FF), +17.3 ps (SS) | r10, 4cf1da0 |
+| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r10, 4cf1da0 |
+| video in to packed out at most 12 cycles | 11 cycles | r10, 4cf1da0 |
+| about 50,000 placed instances, CANDIDATES 48 to 80 | **missed**: 92,224 standard cells and 14 macros at 48, the setting nearest the estimate | r10, 4cf1da0 |
 | starting utilisation 47% | 47.0% at the floorplan | r06 floorplan check |
-| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.89%, VSS 0.75% at the workload | r07, bd77c33 |
-| SLVT at most 25% of cells | 2.7% | r07, check_vt |
-| hold buffers under 8% of cell area | 1.46% | r07, check_hold_buffers |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.125 ns (SS) and 1.187 ns (FF) apart, groups within 33.3 and 16.8 ps | r07, check_stagger |
-| static IR in shift at most 3% | VDD 0.17%, VSS 0.17%, on the sign-off feed points | r07, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r07, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r07, check_reset_x |
+| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.89%, VSS 0.75% at the workload | r10, 4cf1da0 |
+| SLVT at most 25% of cells | 2.7% | r10, check_vt |
+| hold buffers under 8% of cell area | 1.46% | r10, check_hold_buffers |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.125 ns (SS) and 1.187 ns (FF) apart, groups within 33.3 and 16.8 ps | r10, check_stagger |
+| static IR in shift at most 3% | VDD 0.17%, VSS 0.17%, on the sign-off feed points | r10, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r10, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r10, check_reset_x |
 | keep-out free of cells and M1-M4, pins by side, macros R0/MY, M1-M7 signals | all pass | r06 floorplan check |
-| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r07, bd77c33 |
+| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r10, 4cf1da0 |
 
 Closed: the specification, the model and the testbench (bench, coverage
 and mutants pass in sign-off), the flow from RTL to GDS with scan groups
@@ -65,7 +64,10 @@ Open:
 
 - the size estimate: about 50,000 placed instances were planned, and
   92,224 standard cells are placed at the smallest accepted candidate
-  count (runs r01, r06), listed in `signoff/pending`;
+  count (runs r01, r10). The registers with the inverters on their QN
+  outputs and the gates that hold their enables take about 50,900 cells
+  before any logic; freeing the fractional cell sizes and inferring clock
+  gates were tried and not taken (r11). Listed in `signoff/pending`;
 - five mutants survive in the bench (within the sign-off bars) for which
   no legal input that shows them was found; r09 gives each with its
   reasoning;
