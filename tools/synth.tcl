@@ -7,9 +7,16 @@ foreach liberty $liberty_files {
 }
 set_thread_count $::env(THREADS)
 
-# Scan flops come from the layout's swap, and clock gates only from the
-# wrappers that instantiate them.
-set_dont_use [concat $dont_use_cells SDF* ICG*]
+# Scan flops come from the layout's swap. Clock gates are the wrappers'
+# ICGx2 and the ones inferred below.
+set_dont_use [concat $dont_use_cells SDF* ICGx1_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8*]
+
+# CLOCK GATES
+# Every register bank of four bits or more that shares an enable gets an
+# ICGx2, at most sixteen flops behind each, so that a gate drives its
+# flops directly from a leaf of its group's tree. The scan swap ties SE
+# to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4 -max_bits 16
 
 # REGISTERS
 # Registers keep their names and polarity, and none are merged, so the
