@@ -11,7 +11,6 @@ set row_height 0.270
 # least 12 um that holds the macro's own registers.
 set halo 2.0
 set channel 12.0
-set utilisation 0.47
 set core_space 2.16
 
 set cell_area 0.0
@@ -34,55 +33,42 @@ set palette_width [expr {[$palette_master getWidth] / double($dbu)}]
 set palette_height [expr {[$palette_master getHeight] / double($dbu)}]
 
 # OUTLINE
-# The smallest core that holds the arrangement: the video band, three luma
-# columns, a gap for the estimator and the plane block in x; two stacked
-# luma macros and a south band wide enough for tapped rows in y. The core
-# keeps that shape and grows until the cells fill 47% of what the macros,
-# their halos and the keep-out leave.
+# The outline was frozen with the RTL: 4,547 sites by 732 rows, the
+# smallest core of the planned shape at which the cells of that netlist
+# filled 47% of what the macros, their halos and the keep-out leave. The
+# core holds the video band, three luma columns, a gap for the estimator
+# and the plane block in x, and two stacked luma macros over a south band
+# of tapped rows in y.
+set core_width [expr {4547 * $site_width}]
+set core_height [expr {732 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_space}]
+set die_height [expr {$core_height + 2 * $core_space}]
+
 set video_band 12.0
 set column_pitch [expr {$line_width + 2 * $halo + $channel}]
 set plane_block_width [expr {4 * ($line_width + 2 * $halo) + 2 * $channel}]
 set least_width [expr {$video_band + 3 * $column_pitch + 2 * $channel + $plane_block_width}]
 set least_height [expr {2 * $line_height + 3 * $halo + 20.0}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  error "the core is too small for the macro arrangement"
+}
 
+# Seven macros stand flush with the north edge and one with the east, so
+# part of their halos lies outside the core. The keep-out is a fifth of
+# each side of the die.
 set macro_area 0.0
 foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + 2 * $halo) * ([$master getHeight] / double($dbu) + 2 * $halo)}]
 }
-
-# Seven macros stand flush with the north edge and one with the east, so
-# part of their halos lies outside the core.
 set outside_halo [expr {7 * ($line_width + 2 * $halo) * $halo + ($line_height + $halo) * $halo}]
 set macro_area [expr {$macro_area - $outside_halo}]
-
-# The keep-out is a fifth of each side of the die, and the core is found by
-# bisection on its scale.
-set needed [expr {$cell_area / $utilisation}]
-set low 0.5
-set high 4.0
-for {set step 0} {$step < 60} {incr step} {
-  set scale [expr {($low + $high) / 2}]
-  set core_width [expr {$least_width * $scale}]
-  set core_height [expr {$least_height * $scale}]
-  set die_width [expr {$core_width + 2 * $core_space}]
-  set die_height [expr {$core_height + 2 * $core_space}]
-  set keepout_area [expr {($die_width / 5 - $core_space) * ($die_height / 5 - $core_space)}]
-  set free [expr {$core_width * $core_height - $macro_area - $keepout_area}]
-  if {$free > $needed} {
-    set high $scale
-  } else {
-    set low $scale
-  }
-}
-if {$scale < 1.0} {
-  error "the cells fill [format %.0f $cell_area] um2, too little for the macro arrangement at [expr {$utilisation * 100}]%"
+set keepout_area [expr {($die_width / 5 - $core_space) * ($die_height / 5 - $core_space)}]
+set free [expr {$core_width * $core_height - $macro_area - $keepout_area}]
+if {$cell_area > $free} {
+  error "the cells fill [format %.0f $cell_area] um2, more than the [format %.0f $free] um2 that the outline leaves"
 }
 
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_space}]
-set die_height [expr {$core_height + 2 * $core_space}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_space $core_space [expr {$die_width - $core_space}] [expr {$die_height - $core_space}]]
@@ -93,7 +79,7 @@ set core_left $core_space
 set core_bottom $core_space
 set core_right [expr {$die_width - $core_space}]
 set core_top [expr {$die_height - $core_space}]
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, cells [format %.1f $cell_area] um2"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, cells [format %.1f $cell_area] um2, [format %.1f [expr {100 * $cell_area / $free}]]% of [format %.0f $free] um2 free"
 
 # KEEP-OUT
 # The southeast fifth of each side is left to the SoC's thermal sensor and

@@ -8,8 +8,8 @@ import sys
 import tomllib
 
 # TARGETS
+OUTLINE_UM = (249.858, 201.960)
 UTILISATION = 0.47
-UTILISATION_TOLERANCE = 0.005
 KEEPOUT_FRACTION = 0.2
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4"}
 CHANNEL_UM = 12.0
@@ -248,6 +248,14 @@ def pin_edges(component, masters):
 
 
 # CHECKS
+def check_outline(layout, outline, report):
+    die = layout["die"]
+    size = (die[2] - die[0], die[3] - die[1])
+    report("outline", all(abs(size[index] - outline[index]) < 0.0005 for index in (0, 1)),
+           "die %.3f x %.3f um (%.0f um2); frozen %.3f x %.3f um"
+           % (size[0], size[1], size[0] * size[1], outline[0], outline[1]))
+
+
 def check_utilisation(layout, masters, netlist, report):
     core = row_box(layout)
     die = layout["die"]
@@ -268,8 +276,8 @@ def check_utilisation(layout, masters, netlist, report):
     blocked = [box for box in (clip(box, core) for box in blocked) if box]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     share = cell_area / free
-    report("utilisation", abs(share - UTILISATION) <= UTILISATION_TOLERANCE,
-           "%.1f%% (%.0f um2 of cells in %.0f um2 left by macros, halos and keep-out; target %.0f%%)"
+    report("utilisation", share <= UTILISATION,
+           "%.1f%% (%.0f um2 of cells in %.0f um2 left by macros, halos and keep-out; at most %.0f%%)"
            % (100 * share, cell_area, free, 100 * UTILISATION))
 
 
@@ -421,12 +429,14 @@ def check_layers(layout, flow, limits, report):
 def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed layout and the flow's settings to the floorplan and scan targets. "
-                    "The cell area at the floorplan comes from the synthesized netlist that the outline was derived from.")
+                    "The cell area at the floorplan comes from the synthesized netlist.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--flow", default="flow/setup.tcl", help="flow settings with the signal layers")
     parser.add_argument("--limits", default="signoff/peony_s3d.limits.toml", help="locked limits")
     parser.add_argument("--lef", action="append", help="LEF files (default: the ASAP7 platform's)")
+    parser.add_argument("--outline", nargs=2, type=float, default=OUTLINE_UM, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die size in um")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -447,6 +457,7 @@ def main():
         if not passed:
             failed.append(name)
 
+    check_outline(layout, arguments.outline, report)
     check_utilisation(layout, masters, arguments.netlist, report)
     check_keepout(layout, masters, report)
     check_pins(layout, report)

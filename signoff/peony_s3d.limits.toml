@@ -94,3 +94,9 @@ min = 0.99
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: the die that 47% utilisation of the area left by
+# the macros, their halos and the keep-out gave (249.9 x 202.0 um).
+[[goal]]
+figure = "die_area_um2"
+max = 50480

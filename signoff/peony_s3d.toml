@@ -121,7 +121,7 @@ reason = "held data, steady from the request until the acknowledge, taken under 
 # SRAM remainders over the workload's own accesses (specification, Power grid and IR drop).
 [power]
 # Feed points on M9 under each bump, written by make bump-points from the routed layout.
-sources.VDD = [["M9", 20.160, 17.710], ["M9", 20.160, 21.710], ["M9", 20.160, 25.710], ["M9", 20.160, 29.710], ["M9", 20.160, 33.710], ["M9", 26.560, 17.710], ["M9", 26.560, 21.710], ["M9", 26.560, 25.710], ["M9", 26.560, 29.710], ["M9", 26.560, 33.710], ["M9", 20.160, 117.710], ["M9", 20.160, 121.710], ["M9", 20.160, 125.710], ["M9", 20.160, 129.710], ["M9", 20.160, 133.710], ["M9", 26.560, 117.710], ["M9", 26.560, 121.710], ["M9", 26.560, 125.710], ["M9", 26.560, 129.710], ["M9", 26.560, 133.710], ["M9", 71.360, 67.710], ["M9", 71.360, 71.710], ["M9", 71.360, 75.710], ["M9", 71.360, 79.710], ["M9", 71.360, 83.710], ["M9", 77.760, 67.710], ["M9", 77.760, 71.710], ["M9", 77.760, 75.710], ["M9", 77.760, 79.710], ["M9", 77.760, 83.710], ["M9", 71.360, 167.710], ["M9", 71.360, 171.710], ["M9", 71.360, 175.710], ["M9", 71.360, 179.710], ["M9", 71.360, 183.710], ["M9", 77.760, 167.710], ["M9", 77.760, 171.710], ["M9", 77.760, 175.710], ["M9", 77.760, 179.710], ["M9", 77.760, 183.710], ["M9", 122.560, 17.710], ["M9", 122.560, 21.710], ["M9", 122.560, 25.710], ["M9", 122.560, 29.710], ["M9", 122.560, 33.710], ["M9", 128.960, 17.710], ["M9", 128.960, 21.710], ["M9", 128.960, 25.710], ["M9", 128.960, 29.710], ["M9", 128.960, 33.710], ["M9", 122.560, 117.710], ["M9", 122.560, 121.710], ["M9", 122.560, 125.710], ["M9", 122.560, 129.710], ["M9", 122.560, 133.710], ["M9", 128.960, 117.710], ["M9", 128.960, 121.710], ["M9", 128.960, 125.710], ["M9", 128.960, 129.710], ["M9", 128.960, 133.710], ["M9", 167.360, 67.710], ["M9", 167.360, 71.710], ["M9", 167.360, 75.710], ["M9", 167.360, 79.710], ["M9", 167.360, 83.710], ["M9", 173.760, 67.710], ["M9", 173.760, 71.710], ["M9", 173.760, 75.710], ["M9", 173.760, 79.710], ["M9", 173.760, 83.710], ["M9", 180.160, 67.710], ["M9", 180.160, 71.710], ["M9", 180.160, 75.710], ["M9", 180.160, 79.710], ["M9", 180.160, 83.710], ["M9", 167.360, 167.710], ["M9", 167.360, 171.710], ["M9", 167.360, 175.710], ["M9", 167.360, 179.710], ["M9", 167.360, 183.710], ["M9", 173.760, 167.710], ["M9", 173.760, 171.710], ["M9", 173.760, 175.710], ["M9", 173.760, 179.710], ["M9", 173.760, 183.710], ["M9", 180.160, 167.710], ["M9", 180.160, 171.710], ["M9", 180.160, 175.710], ["M9", 180.160, 179.710], ["M9", 180.160, 183.710], ["M9", 218.560, 17.710], ["M9", 218.560, 21.710], ["M9", 218.560, 25.710], ["M9", 218.560, 29.710], ["M9", 218.560, 33.710], ["M9", 224.960, 17.710], ["M9", 224.960, 21.710], ["M9", 224.960, 25.710], ["M9", 224.960, 29.710], ["M9", 224.960, 33.710], ["M9", 231.360, 17.710], ["M9", 231.360, 21.710], ["M9", 231.360, 25.710], ["M9", 231.360, 29.710], ["M9", 231.360, 33.710], ["M9", 218.560, 117.710], ["M9", 218.560, 121.710], ["M9", 218.560, 125.710], ["M9", 218.560, 129.710], ["M9", 218.560, 133.710], ["M9", 224.960, 117.710], ["M9", 224.960, 121.710], ["M9", 224.960, 125.710], ["M9", 224.960, 129.710], ["M9", 224.960, 133.710], ["M9", 231.360, 117.710], ["M9", 231.360, 121.710], ["M9", 231.360, 125.710], ["M9", 231.360, 129.710], ["M9", 231.360, 133.710]]
-sources.VSS = [["M9", 16.960, 67.710], ["M9", 16.960, 71.710], ["M9", 16.960, 75.710], ["M9", 16.960, 79.710], ["M9", 16.960, 83.710], ["M9", 23.360, 67.710], ["M9", 23.360, 71.710], ["M9", 23.360, 75.710], ["M9", 23.360, 79.710], ["M9", 23.360, 83.710], ["M9", 29.760, 67.710], ["M9", 29.760, 71.710], ["M9", 29.760, 75.710], ["M9", 29.760, 79.710], ["M9", 29.760, 83.710], ["M9", 16.960, 167.710], ["M9", 16.960, 171.710], ["M9", 16.960, 175.710], ["M9", 16.960, 179.710], ["M9", 16.960, 183.710], ["M9", 23.360, 167.710], ["M9", 23.360, 171.710], ["M9", 23.360, 175.710], ["M9", 23.360, 179.710], ["M9", 23.360, 183.710], ["M9", 29.760, 167.710], ["M9", 29.760, 171.710], ["M9", 29.760, 175.710], ["M9", 29.760, 179.710], ["M9", 29.760, 183.710], ["M9", 68.160, 17.710], ["M9", 68.160, 21.710], ["M9", 68.160, 25.710], ["M9", 68.160, 29.710], ["M9", 68.160, 33.710], ["M9", 74.560, 17.710], ["M9", 74.560, 21.710], ["M9", 74.560, 25.710], ["M9", 74.560, 29.710], ["M9", 74.560, 33.710], ["M9", 80.960, 17.710], ["M9", 80.960, 21.710], ["M9", 80.960, 25.710], ["M9", 80.960, 29.710], ["M9", 80.960, 33.710], ["M9", 68.160, 117.710], ["M9", 68.160, 121.710], ["M9", 68.160, 125.710], ["M9", 68.160, 129.710], ["M9", 68.160, 133.710], ["M9", 74.560, 117.710], ["M9", 74.560, 121.710], ["M9", 74.560, 125.710], ["M9", 74.560, 129.710], ["M9", 74.560, 133.710], ["M9", 80.960, 117.710], ["M9", 80.960, 121.710], ["M9", 80.960, 125.710], ["M9", 80.960, 129.710], ["M9", 80.960, 133.710], ["M9", 119.360, 67.710], ["M9", 119.360, 71.710], ["M9", 119.360, 75.710], ["M9", 119.360, 79.710], ["M9", 119.360, 83.710], ["M9", 125.760, 67.710], ["M9", 125.760, 71.710], ["M9", 125.760, 75.710], ["M9", 125.760, 79.710], ["M9", 125.760, 83.710], ["M9", 132.160, 67.710], ["M9", 132.160, 71.710], ["M9", 132.160, 75.710], ["M9", 132.160, 79.710], ["M9", 132.160, 83.710], ["M9", 119.360, 167.710], ["M9", 119.360, 171.710], ["M9", 119.360, 175.710], ["M9", 119.360, 179.710], ["M9", 119.360, 183.710], ["M9", 125.760, 167.710], ["M9", 125.760, 171.710], ["M9", 125.760, 175.710], ["M9", 125.760, 179.710], ["M9", 125.760, 183.710], ["M9", 132.160, 167.710], ["M9", 132.160, 171.710], ["M9", 132.160, 175.710], ["M9", 132.160, 179.710], ["M9", 132.160, 183.710], ["M9", 170.560, 17.710], ["M9", 170.560, 21.710], ["M9", 170.560, 25.710], ["M9", 170.560, 29.710], ["M9", 170.560, 33.710], ["M9", 176.960, 17.710], ["M9", 176.960, 21.710], ["M9", 176.960, 25.710], ["M9", 176.960, 29.710], ["M9", 176.960, 33.710], ["M9", 170.560, 117.710], ["M9", 170.560, 121.710], ["M9", 170.560, 125.710], ["M9", 170.560, 129.710], ["M9", 170.560, 133.710], ["M9", 176.960, 117.710], ["M9", 176.960, 121.710], ["M9", 176.960, 125.710], ["M9", 176.960, 129.710], ["M9", 176.960, 133.710], ["M9", 221.760, 67.710], ["M9", 221.760, 71.710], ["M9", 221.760, 75.710], ["M9", 221.760, 79.710], ["M9", 221.760, 83.710], ["M9", 228.160, 67.710], ["M9", 228.160, 71.710], ["M9", 228.160, 75.710], ["M9", 228.160, 79.710], ["M9", 228.160, 83.710], ["M9", 221.760, 167.710], ["M9", 221.760, 171.710], ["M9", 221.760, 175.710], ["M9", 221.760, 179.710], ["M9", 221.760, 183.710], ["M9", 228.160, 167.710], ["M9", 228.160, 171.710], ["M9", 228.160, 175.710], ["M9", 228.160, 179.710], ["M9", 228.160, 183.710]]
+sources.VDD = [["M9", 20.160, 17.980], ["M9", 20.160, 21.980], ["M9", 20.160, 25.980], ["M9", 20.160, 29.980], ["M9", 20.160, 33.980], ["M9", 26.560, 17.980], ["M9", 26.560, 21.980], ["M9", 26.560, 25.980], ["M9", 26.560, 29.980], ["M9", 26.560, 33.980], ["M9", 20.160, 117.980], ["M9", 20.160, 121.980], ["M9", 20.160, 125.980], ["M9", 20.160, 129.980], ["M9", 20.160, 133.980], ["M9", 26.560, 117.980], ["M9", 26.560, 121.980], ["M9", 26.560, 125.980], ["M9", 26.560, 129.980], ["M9", 26.560, 133.980], ["M9", 71.360, 67.980], ["M9", 71.360, 71.980], ["M9", 71.360, 75.980], ["M9", 71.360, 79.980], ["M9", 71.360, 83.980], ["M9", 77.760, 67.980], ["M9", 77.760, 71.980], ["M9", 77.760, 75.980], ["M9", 77.760, 79.980], ["M9", 77.760, 83.980], ["M9", 71.360, 167.980], ["M9", 71.360, 171.980], ["M9", 71.360, 175.980], ["M9", 71.360, 179.980], ["M9", 71.360, 183.980], ["M9", 77.760, 167.980], ["M9", 77.760, 171.980], ["M9", 77.760, 175.980], ["M9", 77.760, 179.980], ["M9", 77.760, 183.980], ["M9", 122.560, 17.980], ["M9", 122.560, 21.980], ["M9", 122.560, 25.980], ["M9", 122.560, 29.980], ["M9", 122.560, 33.980], ["M9", 128.960, 17.980], ["M9", 128.960, 21.980], ["M9", 128.960, 25.980], ["M9", 128.960, 29.980], ["M9", 128.960, 33.980], ["M9", 122.560, 117.980], ["M9", 122.560, 121.980], ["M9", 122.560, 125.980], ["M9", 122.560, 129.980], ["M9", 122.560, 133.980], ["M9", 128.960, 117.980], ["M9", 128.960, 121.980], ["M9", 128.960, 125.980], ["M9", 128.960, 129.980], ["M9", 128.960, 133.980], ["M9", 167.360, 67.980], ["M9", 167.360, 71.980], ["M9", 167.360, 75.980], ["M9", 167.360, 79.980], ["M9", 167.360, 83.980], ["M9", 173.760, 67.980], ["M9", 173.760, 71.980], ["M9", 173.760, 75.980], ["M9", 173.760, 79.980], ["M9", 173.760, 83.980], ["M9", 180.160, 67.980], ["M9", 180.160, 71.980], ["M9", 180.160, 75.980], ["M9", 180.160, 79.980], ["M9", 180.160, 83.980], ["M9", 167.360, 167.980], ["M9", 167.360, 171.980], ["M9", 167.360, 175.980], ["M9", 167.360, 179.980], ["M9", 167.360, 183.980], ["M9", 173.760, 167.980], ["M9", 173.760, 171.980], ["M9", 173.760, 175.980], ["M9", 173.760, 179.980], ["M9", 173.760, 183.980], ["M9", 180.160, 167.980], ["M9", 180.160, 171.980], ["M9", 180.160, 175.980], ["M9", 180.160, 179.980], ["M9", 180.160, 183.980], ["M9", 218.560, 17.980], ["M9", 218.560, 21.980], ["M9", 218.560, 25.980], ["M9", 218.560, 29.980], ["M9", 218.560, 33.980], ["M9", 224.960, 17.980], ["M9", 224.960, 21.980], ["M9", 224.960, 25.980], ["M9", 224.960, 29.980], ["M9", 224.960, 33.980], ["M9", 231.360, 17.980], ["M9", 231.360, 21.980], ["M9", 231.360, 25.980], ["M9", 231.360, 29.980], ["M9", 231.360, 33.980], ["M9", 218.560, 117.980], ["M9", 218.560, 121.980], ["M9", 218.560, 125.980], ["M9", 218.560, 129.980], ["M9", 218.560, 133.980], ["M9", 224.960, 117.980], ["M9", 224.960, 121.980], ["M9", 224.960, 125.980], ["M9", 224.960, 129.980], ["M9", 224.960, 133.980], ["M9", 231.360, 117.980], ["M9", 231.360, 121.980], ["M9", 231.360, 125.980], ["M9", 231.360, 129.980], ["M9", 231.360, 133.980]]
+sources.VSS = [["M9", 16.960, 67.980], ["M9", 16.960, 71.980], ["M9", 16.960, 75.980], ["M9", 16.960, 79.980], ["M9", 16.960, 83.980], ["M9", 23.360, 67.980], ["M9", 23.360, 71.980], ["M9", 23.360, 75.980], ["M9", 23.360, 79.980], ["M9", 23.360, 83.980], ["M9", 29.760, 67.980], ["M9", 29.760, 71.980], ["M9", 29.760, 75.980], ["M9", 29.760, 79.980], ["M9", 29.760, 83.980], ["M9", 16.960, 167.980], ["M9", 16.960, 171.980], ["M9", 16.960, 175.980], ["M9", 16.960, 179.980], ["M9", 16.960, 183.980], ["M9", 23.360, 167.980], ["M9", 23.360, 171.980], ["M9", 23.360, 175.980], ["M9", 23.360, 179.980], ["M9", 23.360, 183.980], ["M9", 29.760, 167.980], ["M9", 29.760, 171.980], ["M9", 29.760, 175.980], ["M9", 29.760, 179.980], ["M9", 29.760, 183.980], ["M9", 68.160, 17.980], ["M9", 68.160, 21.980], ["M9", 68.160, 25.980], ["M9", 68.160, 29.980], ["M9", 68.160, 33.980], ["M9", 74.560, 17.980], ["M9", 74.560, 21.980], ["M9", 74.560, 25.980], ["M9", 74.560, 29.980], ["M9", 74.560, 33.980], ["M9", 80.960, 17.980], ["M9", 80.960, 21.980], ["M9", 80.960, 25.980], ["M9", 80.960, 29.980], ["M9", 80.960, 33.980], ["M9", 68.160, 117.980], ["M9", 68.160, 121.980], ["M9", 68.160, 125.980], ["M9", 68.160, 129.980], ["M9", 68.160, 133.980], ["M9", 74.560, 117.980], ["M9", 74.560, 121.980], ["M9", 74.560, 125.980], ["M9", 74.560, 129.980], ["M9", 74.560, 133.980], ["M9", 80.960, 117.980], ["M9", 80.960, 121.980], ["M9", 80.960, 125.980], ["M9", 80.960, 129.980], ["M9", 80.960, 133.980], ["M9", 119.360, 67.980], ["M9", 119.360, 71.980], ["M9", 119.360, 75.980], ["M9", 119.360, 79.980], ["M9", 119.360, 83.980], ["M9", 125.760, 67.980], ["M9", 125.760, 71.980], ["M9", 125.760, 75.980], ["M9", 125.760, 79.980], ["M9", 125.760, 83.980], ["M9", 132.160, 67.980], ["M9", 132.160, 71.980], ["M9", 132.160, 75.980], ["M9", 132.160, 79.980], ["M9", 132.160, 83.980], ["M9", 119.360, 167.980], ["M9", 119.360, 171.980], ["M9", 119.360, 175.980], ["M9", 119.360, 179.980], ["M9", 119.360, 183.980], ["M9", 125.760, 167.980], ["M9", 125.760, 171.980], ["M9", 125.760, 175.980], ["M9", 125.760, 179.980], ["M9", 125.760, 183.980], ["M9", 132.160, 167.980], ["M9", 132.160, 171.980], ["M9", 132.160, 175.980], ["M9", 132.160, 179.980], ["M9", 132.160, 183.980], ["M9", 170.560, 17.980], ["M9", 170.560, 21.980], ["M9", 170.560, 25.980], ["M9", 170.560, 29.980], ["M9", 170.560, 33.980], ["M9", 176.960, 17.980], ["M9", 176.960, 21.980], ["M9", 176.960, 25.980], ["M9", 176.960, 29.980], ["M9", 176.960, 33.980], ["M9", 170.560, 117.980], ["M9", 170.560, 121.980], ["M9", 170.560, 125.980], ["M9", 170.560, 129.980], ["M9", 170.560, 133.980], ["M9", 176.960, 117.980], ["M9", 176.960, 121.980], ["M9", 176.960, 125.980], ["M9", 176.960, 129.980], ["M9", 176.960, 133.980], ["M9", 221.760, 67.980], ["M9", 221.760, 71.980], ["M9", 221.760, 75.980], ["M9", 221.760, 79.980], ["M9", 221.760, 83.980], ["M9", 228.160, 67.980], ["M9", 228.160, 71.980], ["M9", 228.160, 75.980], ["M9", 228.160, 79.980], ["M9", 228.160, 83.980], ["M9", 221.760, 167.980], ["M9", 221.760, 171.980], ["M9", 221.760, 175.980], ["M9", 221.760, 179.980], ["M9", 221.760, 183.980], ["M9", 228.160, 167.980], ["M9", 228.160, 171.980], ["M9", 228.160, 175.980], ["M9", 228.160, 179.980], ["M9", 228.160, 183.980]]
 macro_mw.fakeram_256x128 = 1.46
 macro_mw.fakeram7_256x32 = 0.06

@@ -35,7 +35,7 @@ class CheckFloorplan(unittest.TestCase):
         return subprocess.run(
             [sys.executable, CHECK, "--def", os.path.join(CASES, case), "--netlist", self.netlist,
              "--flow", os.path.join(ROOT, "flow", "setup.tcl"),
-             "--limits", os.path.join(ROOT, "signoff", "peony_s3d.limits.toml")],
+             "--limits", os.path.join(ROOT, "signoff", "peony_s3d.limits.toml"), "--outline", "60", "50"],
             capture_output=True, text=True, cwd=ROOT)
 
     def test_good_floorplan_passes(self):
@@ -49,6 +49,15 @@ class CheckFloorplan(unittest.TestCase):
         self.assertIn("FAIL  pin sides and layers", result.stdout)
         self.assertIn("wb_l_valid on the west edge", result.stdout)
         self.assertIn("PASS  utilisation", result.stdout)
+
+    def test_other_outline_fails(self):
+        result = subprocess.run(
+            [sys.executable, CHECK, "--def", os.path.join(CASES, "floorplan_good.def"), "--netlist", self.netlist,
+             "--flow", os.path.join(ROOT, "flow", "setup.tcl"),
+             "--limits", os.path.join(ROOT, "signoff", "peony_s3d.limits.toml")],
+            capture_output=True, text=True, cwd=ROOT)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL  outline", result.stdout)
 
 
 if __name__ == "__main__":
