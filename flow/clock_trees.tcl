@@ -12,8 +12,8 @@ set tree_roots {
 }
 set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Register clock pins and clock gates below a root, through the buffers
-# and inverters of the tree.
+# Register and SRAM clock pins and clock gates below a root, through the
+# buffers, inverters and gates of the tree.
 proc tree_sinks {block root} {
   set registers {}
   set gates {}
@@ -33,8 +33,14 @@ proc tree_sinks {block root} {
           }
         }
       } elseif {[string match ICG* $master]} {
-        lappend gates $inst
-      } else {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend gates $inst
+          set gated [[$inst findITerm GCLK] getNet]
+          if {$gated ne "NULL"} {
+            lappend open $gated
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
         lappend registers $iterm
       }
     }

@@ -14,9 +14,51 @@ set_wire_rc -clock -layer M5
 # keeps the tree builder from adding delay in front of a mux: delay there
 # would balance pclk but not the shift clocks. The shift clock generator's
 # few flops hang on the scan_clk port buffer.
+# The clock gates sit at the leaves, each with its own flops behind it, and
+# the tree balances through them. The tool's own settings for that come
+# from the hook.
 set clock_buffer BUFx12f_ASAP7_75t_R
 set tree_nets [lmap root $tree_roots { [[[$block findInst $root] findITerm Y] getNet] getName }]
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -clk_nets $tree_nets
+set tree_options {}
+run_hook tree_options
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -clk_nets $tree_nets -balance_levels {*}$tree_options
+
+# GATE SIZES
+# A gate drives its flops without a tree of its own, so it is sized for
+# that load: each steps up through the kit's gate sizes until its output
+# edge at SS is within four fifths of the 60 ps clock transition limit,
+# leaving the rest for routing. The flavour stays. The trees are then
+# built again, to balance through the gates as sized.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+set resized_gates 0
+for {set round 0} {$round < [llength $gate_sizes]} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+?)_ASAP7_75t_(\w+)$} $master -> size flavour] || [string match u_test_clocks.* $name]} {
+      continue
+    }
+    set pin [get_pins "[string map {\\ {}} $name]/GCLK"]
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    set index [lsearch $gate_sizes $size]
+    if {$slew > 48.0 && $index >= 0 && $index < [llength $gate_sizes] - 1} {
+      replace_cell $name [lindex $gate_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+      incr changed
+    }
+  }
+  incr resized_gates $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "clock trees: $resized_gates gate size steps"
+
+if {$resized_gates} {
+  clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -clk_nets $tree_nets -balance_levels {*}$tree_options
+}
 run_hook clock_tree_synthesis
 set_propagated_clock [all_clocks]
 

@@ -24,6 +24,85 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# GATE SPLIT
+# Synthesis groups a gate's flops by enable, and placement puts them by
+# their data, so one gate may reach flops across the die. A gate whose
+# flops span more than 25 um (half perimeter) is copied, and the flops are
+# cut in halves along the longer side until each copy's span is within
+# that, keeping at least four flops behind each copy. Each copy stands at
+# the centre of its flops, so that every gate drives a tight cluster at a
+# leaf of its tree.
+set split_span [expr {round(25.0 * $dbu)}]
+
+proc span {cells} {
+  set xs [lmap cell $cells { lindex $cell 1 }]
+  set ys [lmap cell $cells { lindex $cell 2 }]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc clusters {cells limit} {
+  lassign [span $cells] width height
+  if {$width + $height <= $limit || [llength $cells] < 8} {
+    return [list $cells]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $cells]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] [clusters [lrange $sorted $half end] $limit]
+}
+
+set copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match u_test_clocks.* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set flops {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [chain_is_scan_flop [$iterm getInst]]} {
+      lappend flops [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  if {[llength $flops] != [llength [$gated getITerms]] - 1} {
+    continue
+  }
+  set parts [clusters $flops $split_span]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  incr split_gates
+  set part_index 0
+  foreach part $parts {
+    set xs [lmap cell $part { lindex $cell 1 }]
+    set ys [lmap cell $part { lindex $cell 2 }]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    if {$part_index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_copy$part_index"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$part_index"]
+      [$copy findITerm GCLK] connect $net
+      foreach cell $part {
+        set iterm [lindex $cell 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr part_index
+  }
+}
+puts "scan gates: $split_gates clock gates split, $copies copies added"
+
 # GROUP TREES
 set group_nets {}
 for {set group 0} {$group < $group_count} {incr group} {
@@ -122,18 +201,24 @@ for {set group 0} {$group < $group_count} {incr group} {
 # The core is cut once in x and each half once in y: groups 0 and 1 west
 # (south, north), groups 2 and 3 east (north, south). Each cut falls where
 # the counts reach the group sizes less the flops already fixed in the
-# group. A unit is taken whole, so a gate with flops may push a cut.
+# group. A gate is taken whole with its flops; one that would overfill the
+# group is left to the next, and single flops beyond it fill the count.
 proc take {units count} {
   set taken {}
+  set left {}
   set flops 0
   foreach unit $units {
-    if {$flops >= $count} {
-      break
+    if {$flops < $count && $flops + [lindex $unit 3] <= $count} {
+      lappend taken $unit
+      incr flops [lindex $unit 3]
+    } else {
+      lappend left $unit
     }
-    lappend taken $unit
-    incr flops [lindex $unit 3]
   }
-  list $taken [lrange $units [llength $taken] end]
+  if {$flops != $count} {
+    error "the units fill $flops of $count scan flops"
+  }
+  list $taken $left
 }
 
 # Flop-less gates (the SRAM gates) follow the flops and join the region in
@@ -228,7 +313,15 @@ proc serpentine {cells band direction} {
 # No chain ends on a synchronizer's first stage: scan_out would be a second
 # load on that stage's output, one that no case analysis removes, and the
 # crossing check rejects it. The nearest other cell goes last instead.
+# No chain starts on a ring flop either. Its scan_in path is a crossing to
+# ring_clk in func, bounded to one pclk period from the port budget, and in
+# shift the ring tree's later arrival asks hold delay on that same path. The
+# nearest pclk flop goes first instead.
 set first_stage {*_sync.meta*}
+set ring_flops [dict create]
+foreach unit $fixed(3) {
+  dict set ring_flops [lindex $unit 0] 1
+}
 set chain 0
 for {set group 0} {$group < $group_count} {incr group} {
   set sorted [lsort -integer -index 1 $members($group)]
@@ -251,6 +344,15 @@ for {set group 0} {$group < $group_count} {incr group} {
     set cell [lindex $order $last]
     set order [lreplace $order $last $last]
     lappend order $cell
+    set first 0
+    while {$first < [llength $order] && [dict exists $ring_flops [lindex $order $first 0]]} {
+      incr first
+    }
+    if {$first == [llength $order]} {
+      error "chain $chain holds ring flops alone"
+    }
+    set cell [lindex $order $first]
+    set order [linsert [lreplace $order $first $first] 0 $cell]
     set chain_cells($chain) [lmap cell $order { lindex $cell 0 }]
     incr chain
   }

@@ -41,5 +41,29 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Each of
+# them opens on scan_en, so that the chains shift through it. The shift
+# clock gates keep their own test enable.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_test_clocks.* [$inst getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getFirstOutput] ne "NULL"} {
+    set tie [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $tie
+  }
+  incr gates
+}
+
 global_connect
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, test enable of $gates clock gates on scan_en"

@@ -2,6 +2,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_names {fakeram_256x128 fakeram7_256x32}
 
+# The sequential libraries are the checks' own copies without the ICG arc
+# condition that OpenSTA misreads (scripts/checks.mk).
 proc liberty_files {corner} {
   set corner [string toupper $corner]
   if {$corner ni {SS FF TT}} {
@@ -14,7 +16,7 @@ proc liberty_files {corner} {
       $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
       $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $::env(CHECK_SEQ_LIBERTY_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
       $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   }
   # The SRAM views are typical only and serve every corner.

@@ -11,7 +11,8 @@ SCRIPT_CHECK_DIR := build/checks
 CHECK_TIMEOUT ?= 3600
 
 .PHONY: check-scripts check-vt check-hold-buffers check-stagger check-clock-slew check-ir-shift \
-  check-scan-shift check-reset-x check-reset-x-netlist check-scripts-selftest
+  check-scan-shift check-reset-x check-reset-x-netlist check-lef-abstract check-timing-models \
+  check-chain-description check-scripts-selftest
 
 # INPUTS
 # The routed layout by default. CHECK_STAGE=place (or cts, groute) judges
@@ -24,6 +25,15 @@ CHECK_CHAINS ?= $(CHECK_LAYOUT_DIR)/$(DESIGN_TOP).chains.json
 CHECK_SYNTH_NETLIST ?= build/flow/synth/$(DESIGN_TOP).v
 CHECK_MODES ?= func shift capture
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
+
+# The hand-off views and the routed layout that they were written from.
+CHECK_VIEWS_DIR ?= build/flow/views
+CHECK_FINAL_DIR ?= build/flow/final
+CHECK_LEF ?= $(CHECK_VIEWS_DIR)/$(DESIGN_TOP).lef
+CHECK_FINAL_DEF ?= $(CHECK_FINAL_DIR)/$(DESIGN_TOP).def
+CHECK_FINAL_NETLIST ?= $(CHECK_FINAL_DIR)/$(DESIGN_TOP).v
+CHECK_CHAIN_DESCRIPTION ?= $(CHECK_VIEWS_DIR)/$(DESIGN_TOP).chains.json
+CHECK_MODEL_TOLERANCE ?= 5
 
 # Supply feed points (lines of net, x and y in um). The routed layout's are
 # written with the sign-off configuration's by flow/bump_points.py; left
@@ -43,6 +53,19 @@ else
 check_parasitics = placement
 endif
 
+# SEQUENTIAL LIBRARIES
+# OpenSTA drops the unconditioned rising CLK to GCLK arc of an ICG while
+# its conditioned falling arc is enabled, so with scan_en held at 1 the
+# flops behind a clock gate would have no shift clock. The timing checks
+# read copies of the kit's sequential libraries without that condition, as
+# the sign-off command does.
+MENDED_LIBERTY_DIR := $(SCRIPT_CHECK_DIR)/liberty
+MENDED_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF TT,$(MENDED_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+export CHECK_SEQ_LIBERTY_DIR := $(abspath $(MENDED_LIBERTY_DIR))
+
+$(MENDED_LIBERTY_DIR)/%.lib: scripts/mend_icg_liberty.sh
+	sh scripts/mend_icg_liberty.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # An OpenROAD script run with a time limit. $(1) is the script, $(2) the
 # log, $(3) the check's name. Tool messages stay in the log, and a run that
 # ends without its result line fails.
@@ -59,7 +82,7 @@ endef
 # ALL CHECKS
 # Every check runs, and the target fails if any of them fails.
 CHECKS := check-vt check-hold-buffers check-stagger check-clock-slew check-ir-shift check-scan-shift check-reset-x \
-  check-reset-x-netlist
+  check-reset-x-netlist check-lef-abstract check-timing-models check-chain-description
 
 check-scripts:
 	@failed=""; \
@@ -77,7 +100,7 @@ check-hold-buffers:
 
 # SHIFT CLOCKS
 # Both corners run, even where the first one fails.
-check-stagger:
+check-stagger: $(MENDED_LIBERTY)
 	@mkdir -p $(SCRIPT_CHECK_DIR)
 	@failed=0; \
 	for corner in ss ff; do \
@@ -89,7 +112,7 @@ check-stagger:
 
 # Clock slew in every mode at both corners, where the mode's constraints
 # bound it on clock paths.
-check-clock-slew:
+check-clock-slew: $(MENDED_LIBERTY)
 	@mkdir -p $(SCRIPT_CHECK_DIR)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
@@ -103,7 +126,7 @@ check-clock-slew:
 
 # SHIFT IR DROP
 # Typical corner, as for the sign-off command's own IR check.
-check-ir-shift:
+check-ir-shift: $(MENDED_LIBERTY)
 	@mkdir -p $(SCRIPT_CHECK_DIR)/ir_shift
 	@export CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=tt CHECK_PARASITICS=$(call check_parasitics,tt) \
 	  CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_BUMPS=$(CHECK_BUMPS) CHECK_WORK=$(SCRIPT_CHECK_DIR)/ir_shift; \
@@ -122,10 +145,33 @@ check-reset-x-netlist:
 	python3 tests/xcheck/run_reset_x.py --simulator "$(FOUR_STATE_SIMULATOR)" --netlist $(CHECK_SYNTH_NETLIST) \
 	  --work $(SCRIPT_CHECK_DIR)/reset_x_netlist
 
+# HAND-OFF VIEWS
+check-lef-abstract:
+	python3 scripts/check_lef_abstract.py --lef $(CHECK_LEF) --def $(CHECK_FINAL_DEF) --top $(DESIGN_TOP)
+
+# Each mode's model at both corners against flat timing of the views'
+# netlist and parasitics. Every pair runs, even where one fails.
+check-timing-models: $(MENDED_LIBERTY)
+	@mkdir -p $(SCRIPT_CHECK_DIR)/timing_models
+	@failed=0; \
+	for corner in ss ff; do \
+	  for mode in $(CHECK_MODES); do \
+	    export CHECK_DEF= CHECK_NETLIST=$(CHECK_VIEWS_DIR)/$(DESIGN_TOP).v CHECK_TOP=$(DESIGN_TOP) CHECK_CORNER=$$corner \
+	      CHECK_PARASITICS=$(CHECK_VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef CHECK_SDC=$(CHECK_VIEWS_DIR)/$$mode.sdc \
+	      CHECK_MODEL=$(CHECK_VIEWS_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.lib CHECK_TOLERANCE=$(CHECK_MODEL_TOLERANCE) \
+	      CHECK_WORK=$(SCRIPT_CHECK_DIR)/timing_models; \
+	    { $(call openroad_check,scripts/check_timing_models.tcl,$(SCRIPT_CHECK_DIR)/timing_models/$${mode}_$$corner.log,check_timing_models_$${mode}_$$corner); } || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-chain-description:
+	python3 scripts/check_chain_description.py --netlist $(CHECK_FINAL_NETLIST) --chains $(CHECK_CHAIN_DESCRIPTION)
+
 # SELF-TEST
 # Every check must fail on its bad input. The scan chain is broken in a
 # copy of the stitched netlist that the shift simulation reads.
-check-scripts-selftest:
+check-scripts-selftest: $(MENDED_LIBERTY)
 	@mkdir -p $(SCRIPT_CHECK_DIR)/selftest
 	FOUR_STATE_SIMULATOR="$(FOUR_STATE_SIMULATOR)" SELFTEST_DIR=$(SCRIPT_CHECK_DIR)/selftest \
 	  SELFTEST_NETLIST=$(CHECK_NETLIST) SELFTEST_CHAINS=$(CHECK_CHAINS) \

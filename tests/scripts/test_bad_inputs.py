@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import subprocess
@@ -127,6 +128,116 @@ class ShiftDropCheck(unittest.TestCase):
         self.assertEqual(len(drops), 2, line)
         self.assertGreater(max(drops), 3.0, line)
         self.assertTrue(line.endswith(" FAIL"), line)
+
+
+class HandOffViewChecks(unittest.TestCase):
+
+    def lef_check(self, lef):
+        return run([sys.executable, "scripts/check_lef_abstract.py", "--lef", lef,
+                    "--def", os.path.join(CASES, "abstract_layout.def"), "--top", "abstract_case"])
+
+    def restored_lef(self, extra=""):
+        os.makedirs(WORK, exist_ok=True)
+        with open(os.path.join(CASES, "abstract_moved_pin.lef")) as file:
+            text = file.read()
+        moved = "RECT  45.0 79.916 45.024 80 ;"
+        self.assertIn(moved, text)
+        text = text.replace(moved, "RECT  0 40.008 0.084 40.032 ;")
+        if extra:
+            text = text.replace("    LAYER M3 ;\n", "    LAYER M3 ;\n" + extra, 1)
+        path = os.path.join(WORK, "abstract_%s.lef" % ("keepout" if extra else "restored"))
+        with open(path, "w") as file:
+            file.write(text)
+        return path
+
+    def test_moved_pin_fails_lef_abstract(self):
+        status, output = self.lef_check(os.path.join(CASES, "abstract_moved_pin.lef"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("pin data_in: side north in the abstract, west in the layout", output)
+        self.assertIn("pin data_in: 1 shapes in the abstract (M4 45.000 79.916 45.024 80.000)", output)
+        self.assertTrue(result_line(output, "check_lef_abstract").endswith("2 differences FAIL"), output)
+
+    def test_restored_pin_passes_lef_abstract(self):
+        status, output = self.lef_check(self.restored_lef())
+        self.assertEqual(status, 0, output)
+        self.assertTrue(result_line(output, "check_lef_abstract").endswith("0 differences PASS"), output)
+
+    def test_obstruction_in_keepout_fails_lef_abstract(self):
+        status, output = self.lef_check(self.restored_lef("     RECT  85 4 95 12 ;\n"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("obstruction M3 85.000 4.000 95.000 12.000 lies in the keep-out", output)
+        self.assertTrue(result_line(output, "check_lef_abstract").endswith(" FAIL"), output)
+
+    def test_missing_abstract_cannot_run(self):
+        status, output = self.lef_check(os.path.join(WORK, "missing.lef"))
+        self.assertEqual(status, 2, output)
+        self.assertIn("cannot run", result_line(output, "check_lef_abstract"))
+
+    def chain_check(self, description):
+        return run([sys.executable, "scripts/check_chain_description.py", "--netlist", os.path.join(CASES, "chains_stitched.v"),
+                    "--chains", description])
+
+    def test_swapped_flops_fail_chain_description(self):
+        status, output = self.chain_check(os.path.join(CASES, "chains_swapped.json"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("chain 9 cell 0: u_core.chain9_reg[1]$_DFF_P_ listed, u_core.chain9_reg[0]$_DFF_P_ in the netlist", output)
+        self.assertNotRegex(output, r"chain (?!9 )\d+ cell")
+        self.assertTrue(result_line(output, "check_chain_description").endswith("2 differences FAIL"), output)
+
+    def test_ordered_chains_pass_chain_description(self):
+        with open(os.path.join(CASES, "chains_swapped.json")) as file:
+            description = json.load(file)
+        description["chains"][9]["cells"].reverse()
+        os.makedirs(WORK, exist_ok=True)
+        path = os.path.join(WORK, "chains_ordered.json")
+        with open(path, "w") as file:
+            json.dump(description, file)
+        status, output = self.chain_check(path)
+        self.assertEqual(status, 0, output)
+        self.assertTrue(result_line(output, "check_chain_description").endswith("0 differences PASS"), output)
+
+    def test_wrong_group_fails_chain_description(self):
+        with open(os.path.join(CASES, "chains_swapped.json")) as file:
+            description = json.load(file)
+        description["chains"][9]["cells"].reverse()
+        description["chains"][6]["group"] = 2
+        os.makedirs(WORK, exist_ok=True)
+        path = os.path.join(WORK, "chains_wrong_group.json")
+        with open(path, "w") as file:
+            json.dump(description, file)
+        status, output = self.chain_check(path)
+        self.assertEqual(status, 1, output)
+        self.assertIn("chain 6: group 2, chains 4 to 7 form group 1", output)
+        self.assertIn("chain 6: 2 cells on the clock of group 1", output)
+
+    model_settings = {"CHECK_DEF": "", "CHECK_NETLIST": os.path.join(CASES, "model_case.v"), "CHECK_TOP": "model_case",
+                      "CHECK_PARASITICS": "none", "CHECK_CORNER": "ss", "CHECK_SDC": os.path.join(CASES, "model_case.sdc"),
+                      "CHECK_TOLERANCE": "5", "CHECK_WORK": os.path.join(WORK, "timing_models")}
+
+    def test_shifted_setup_fails_timing_models(self):
+        status, output = openroad("check_timing_models.tcl", CHECK_MODEL=os.path.join(CASES, "model_case_setup_shifted.lib"),
+                                  **self.model_settings)
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"data_in setup rise constraint from clk: model 49\.9 ps, flat 9\.9 ps, difference \+40\.0 ps")
+        self.assertNotIn("data_out", output)
+        self.assertTrue(result_line(output, "check_timing_models_model_case_ss").endswith("1 misses FAIL"), output)
+
+    def test_restored_setup_passes_timing_models(self):
+        with open(os.path.join(CASES, "model_case_setup_shifted.lib")) as file:
+            text = file.read()
+        self.assertIn('"49.90, 61.90"', text)
+        os.makedirs(WORK, exist_ok=True)
+        model = os.path.join(WORK, "model_case_restored.lib")
+        with open(model, "w") as file:
+            file.write(text.replace('"49.90, 61.90"', '"9.90, 21.90"').replace('"57.90, 69.90"', '"17.90, 29.90"'))
+        status, output = openroad("check_timing_models.tcl", CHECK_MODEL=model, **self.model_settings)
+        self.assertEqual(status, 0, output)
+        self.assertTrue(result_line(output, "check_timing_models_model_case_ss").endswith("0 misses PASS"), output)
+
+    def test_missing_model_cannot_run(self):
+        status, output = openroad("check_timing_models.tcl", CHECK_MODEL=os.path.join(WORK, "missing.lib"), **self.model_settings)
+        self.assertEqual(status, 2, output)
+        self.assertIn("cannot run", result_line(output, "check_timing_models_model_case_ss"))
 
 
 class Simulations(unittest.TestCase):
