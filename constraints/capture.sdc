@@ -34,6 +34,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
+# TRANSITIONS
+# Clock edges are held to 60 ps at every pin of the trees and gates, and
+# data edges to 250 ps, inside the library's tables.
+set_max_transition 60 -clock_path [all_clocks]
+set_max_transition 250 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
