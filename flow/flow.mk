@@ -22,7 +22,7 @@ define content_hash
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place scan cts groute route final bump-points signoff signoff-run equivalence ci-flow FORCE
+.PHONY: synth floorplan place scan cts groute route eco final bump-points signoff signoff-run equivalence ci-flow FORCE
 FORCE:
 
 # SYNTHESIS
@@ -160,13 +160,34 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call run_layout,flow/detail_route.tcl,$(ROUTE_DIR)/route.log)
 	@grep -h "Number of violations" $(ROUTE_DIR)/route.log | tail -1
 
+# ECO
+# Repair on extracted wires of the routed layout, with the scripted edits
+# of flow/eco, in every mode at both corners, then incremental routing.
+# changes.txt lists what it changed.
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_DB := $(ECO_DIR)/$(DESIGN_TOP).odb
+ECO_INPUTS := $(ROUTE_DB) $(MODE_SDC) flow/setup.tcl flow/eco.tcl flow/clock_trees.tcl $(wildcard flow/eco/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call content_hash,$(ECO_INPUTS))
+
+$(ECO_DB): private export LAYOUT_IN := $(ROUTE_DB)
+$(ECO_DB): private export FLOW_SDC := constraints/func.sdc
+$(ECO_DB): private export STAGE_DIR := $(ECO_DIR)
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	@grep -h "^eco:" $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/scenes.txt
+
 # FINAL
 # Database, DEF, netlist and chain description of the routed layout, a
 # first look at its timing, the GDS and a picture.
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
-FINAL_INPUTS := $(ROUTE_DB) $(MODE_SDC) flow/setup.tcl flow/final.tcl flow/clock_trees.tcl flow/chain_description.tcl \
+FINAL_INPUTS := $(ECO_DB) $(MODE_SDC) flow/setup.tcl flow/final.tcl flow/clock_trees.tcl flow/chain_description.tcl \
   flow/stream_gds.py flow/picture.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -175,10 +196,10 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
 	$(call content_hash,$(FINAL_INPUTS))
 
-$(FINAL_GDS): private export LAYOUT_IN := $(ROUTE_DB)
+$(FINAL_GDS): private export LAYOUT_IN := $(ECO_DB)
 $(FINAL_GDS): private export FLOW_SDC := constraints/func.sdc
 $(FINAL_GDS): private export STAGE_DIR := $(FINAL_DIR)
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
@@ -224,11 +245,16 @@ equivalence: place
 # CI
 # Constraints of every mode on the placed design, legal macros and supplies,
 # the floorplan and scan targets, equivalence of the placed netlist with the
-# RTL, and the early sign-off run.
+# RTL, and the early sign-off run. Once placement is done they run side by
+# side under make -j.
 CHECK_DIR := $(FLOW_DIR)/checks
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+CI_SIGNOFF_JOBS ?= 4
 
-ci-flow: place
+.PHONY: ci-constraints ci-floorplan ci-early
+ci-flow: ci-constraints ci-floorplan equivalence ci-early
+
+ci-constraints: place
 	@mkdir -p $(CHECK_DIR)
 	@for mode in $(MODES); do \
 	  LAYOUT_IN=$(PLACE_DB) FLOW_SDC=constraints/$$mode.sdc $(call layout_command,flow/check_constraints.tcl,$(CHECK_DIR)/$$mode.log) \
@@ -239,7 +265,10 @@ ci-flow: place
 	@LAYOUT_IN=$(PLACE_DB) FLOW_SDC=constraints/func.sdc $(call layout_command,flow/check_layout.tcl,$(CHECK_DIR)/layout.log) \
 	  || { sed -n '/^layout:/,$$p' $(CHECK_DIR)/layout.log; exit 1; }
 	@grep -h "^layout:" $(CHECK_DIR)/layout.log
+
+ci-floorplan: place
 	python3 -m unittest tests/flow/test_check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --flow flow/setup.tcl
-	$(MAKE) --no-print-directory equivalence
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --early $(PLACE_DEF)
