@@ -14,6 +14,13 @@ test-units:
 	python3 tests/units/estimator/run_estimator.py
 
 signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN_TOP).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
-ci: test-model test-units signoff-function ci-flow
+# The function checks, the benches and the flow run side by side; each
+# job's output is printed whole when it ends.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-jobs
+
+.PHONY: ci-jobs
+ci-jobs: test-model test-units signoff-function ci-flow
