@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by readers who had no
-part in it. Each finding below has the case that fails, its severity, the
+part in it, and the register clock gating added after the RTL freeze was
+reviewed a third time, from the requirements and the changed sections of
+the plan. Each finding below has the case that fails, its severity, the
 fix that the specification now carries (or the reason for none) and the
 bench run, script or sign-off check that covers it. Bench runs are named as
 in the testbench's run list. Whether a covering test passes today is in the
@@ -182,3 +184,86 @@ Second review
        gated by the registered reset. The minimum reset length counts the
        added cycles.
      - bench reset_pclk, reset_ring; output timing in sign-off
+
+Clock gating review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - An ICGx2 driving 16 flops over 25 um of wire (about 11 fF) gives an
+       81 ps edge at SS, over the 60 ps clock transition limit; it stays
+       under 60 ps only up to about 8 fF.
+     - serious
+     - After the first build of the trees, each gate steps up through
+       ICGx3, ICGx4, ICGx5 and ICGx8DC until its output edge at SS is
+       within 48 ps, and the trees are built again through the gates as
+       sized.
+     - check_clock_slew (every tree pin, gates and SRAM clock pins
+       included, each mode at SS and FF); sign-off slew
+   * - R3-2
+     - With scan_en held at 1 the layout tool would drop the gate's rising
+       arc, leave the gated flops without a shift clock and never repair
+       their chain links.
+     - none
+     - No fault in the layout tool: it passes the rising edge with SE held
+       at 1, as sign-off does. Only OpenROAD and OpenSTA drop it, and the
+       project's timing scripts read copies of the sequential libraries
+       without the arc condition (run r12).
+     - make icg-case; sign-off slack in shift
+   * - R3-3
+     - An SRAM wrapper's ICGx2 driving the 25 fF macro clock pin gives an
+       edge of about 190 ps at SS.
+     - moderate
+     - The wrapper gates are sized by the same step as the register gates.
+     - check_clock_slew; sign-off slew
+   * - R3-4
+     - A leaf buffer that drives many gate clock pins (2 fF each, against
+       0.45 fF for a flop) is overloaded if its cluster is sized in pins.
+     - moderate
+     - The tree builder sizes its cells by load, gates included; the
+       derivation of the limit in the specification no longer counts
+       pins.
+     - check_clock_slew; sign-off slew
+   * - R3-5
+     - A late enable moved from a hold multiplexer to a gate's ENA meets
+       the gate's setup (about 65 ps at SS) one gate delay before its
+       flops' clock, some 75 ps earlier than the multiplexer's D setup.
+     - moderate
+     - Synthesis keeps the multiplexer where an enable is late (48 bits),
+       and the clock-gating checks are timed and repaired in every mode
+       at both corners like any other path; the budget table now lists
+       them.
+     - sign-off slack (clock-gating checks)
+   * - R3-6
+     - The steering values are gated, so they have no reset, and the first
+       line after a pclk reset could be steered by values from before it.
+     - none
+     - No change: a gate keeps its registers' function (the equivalence
+       check reads it as the enable that it replaces), and only registers
+       without a reset are gated. The values carried no reset before the
+       gates either.
+     - bench reset_pclk and reset_pclk_long from a random start state;
+       equivalence
+   * - R3-7
+     - Halving a spread bank can leave copies with one to three flops,
+       which adds a 2 fF gate pin to the tree for less than a flop's worth
+       of saving.
+     - minor
+     - A bank is cut only while each copy keeps at least four flops.
+     - scan stage report (gates split, copies added)
+   * - R3-8
+     - In capture the reset ports reach some 10,300 bits at speed with no
+       budget.
+     - none
+     - Already bounded: the capture constraints hold prst_n and
+       ring_rst_n to one pclk period as asynchronous inputs that change
+       only while the clocks are stopped, with that reason written.
+     - sign-off slack in capture

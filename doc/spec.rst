@@ -488,6 +488,47 @@ clocks. Shift clocks rest low while scan_en is low.
 scan_en and test_mode change only while pclk, ring_clk and scan_clk are
 stopped low.
 
+Clock gating
+------------
+
+Register banks that share a plain enable are clock gated. Synthesis turns
+each such enable into an ICGx2 in front of its flops, for banks of at
+least 4 bits and with at most 16 flops behind one gate, so that a gate
+drives its flops directly from a leaf of its group's tree without a tree
+of its own. The gated banks include the right-eye window and its shadow,
+the luma line assembly and write words, the estimator's load, accumulate
+and compute stages, the steering values and the status word. Each gate's
+SE is on scan_en, so every gate is open while the chains shift. In capture
+the gates follow their enables, as in func.
+
+We let synthesis infer the gates rather than instance them in the RTL.
+The RTL then keeps its enables, the benches and the mutants see the same
+text, and the equivalence check proves the netlist against the RTL with
+each gate read as the enable that it replaces.
+
+Registers whose enable also takes the synchronous reset are not gated.
+Their enable reads the reset synchronisers' test bypass, so it depends on
+the prst_n, ring_rst_n and test_mode ports, and on a clock that passes a
+group mux synthesis counts such an enable as untimed and keeps its
+multiplexer. This holds the plane index rings, the palette colours, the
+configuration regions, the position and blend stages and most control
+state, about 10,300 bits. The size table below counts them.
+
+The gates change the clock structure in three ways that the flow follows:
+
+* Each gate and all its flops join one scan group, and the gate sits at a
+  leaf of that group's tree. A gate that would overfill a group goes to
+  the next one, and single flops fill the count, so the chains still
+  differ by at most one flop.
+* The trees balance through the gates: the gated flops' arrival counts in
+  each tree's insertion delay and skew.
+* OpenSTA drops an ICG's unconditioned rising CLK to GCLK arc while its
+  conditioned falling arc is enabled, so with scan_en held at 1 the flops
+  behind a gate would have no shift clock in that timer. The project's
+  timing scripts read copies of the kit's sequential libraries without
+  that condition, as the sign-off command does; the layout tool times the
+  gates as the library means.
+
 Resets
 ------
 
@@ -557,8 +598,11 @@ only, so each chain inverts at every stage). The flops of the shift clock
 generator and of the two reset synchronisers stay non-scan and outside
 every chain. There are 16 chains, four in each of four groups, with lengths
 that differ by at most one. Groups are made by location after global
-placement, and the ring domain falls in group 3. Chains are stitched by
-location inside their group and never end on a synchroniser's first stage.
+placement, and the ring domain falls in group 3. A clock gate joins the
+group of its place with all its flops. Chains are stitched by location
+inside their group, never end on a synchroniser's first stage and never
+start on a ring flop, whose scan input path is a crossing to ring_clk in
+func.
 The chain description (a hand-off view) lists each chain's group, ports,
 length, cells in order and inversions, and the non-scan flops.
 
@@ -580,7 +624,7 @@ Timing budgets
    * - pclk period
      - 909 ps, less 30 ps setup uncertainty (10 ps hold), with 5% derates
        early and late on cells and nets and 10% on the SRAMs, whose views
-       are typical only
+       are typical only [#sram]_
    * - ring_clk
      - 10 ns, 300 ps uncertainty
    * - scan_clk, shift clocks
@@ -603,12 +647,27 @@ Timing budgets
      - flops and clock buffers RVT, logic LVT, SLVT at most 25% of cells
    * - hold buffers
      - under 8% of cell area
+   * - transitions
+     - 60 ps on every clock tree pin, 250 ps elsewhere, at every corner
+   * - clock-gating setup
+     - an enable meets the gate's ENA setup (about 65 ps at SS) at the
+       gate's CLK, one gate delay before the flops' clock
    * - shift stagger
      - consecutive groups at least 1.0 ns apart, each group within 80 ps,
        at SS and FF
 
+The clock transition limit follows from the trees. Their BUFx12f cells
+are sized by load, and each clock gate is sized for its own flops, so
+that its output edge at SS stays within 48 ps before routing (the gates
+of larger or wider banks step up from ICGx2 to ICGx8DC). We hold every
+clock tree pin to 60 ps at every corner, which keeps the register clock
+pins inside sign-off's 60 ps bar at the typical corner, where edges are
+faster than at SS. Data edges are held to 250 ps, inside the
+library's 320 ps tables, so that no delay is read off the end of a table.
+
 A path from a video input register to the next register has the whole
-period. An SRAM's read data (218 ps clock to output before derating) is
+period. An SRAM's read data (218 ps clock to output in the typical-only view,
+before derating) is
 registered within two gate levels of the macro pin. The crossings between
 ring_clk and pclk carry held data qualified by a synchronised request, and
 are bounded by a maximum delay of one pclk period.
@@ -634,10 +693,14 @@ sit together south of the estimator.
   north and south edges. Signals use M1 to M7, and M8 and M9 carry power
   only.
 
-The outline is the smallest core of the planned shape at which the
-synthesised cells fill 47% of what the macros, their halos and the keep-out
-leave. The floorplan stage derives it by bisection from the netlist. It
-was frozen with the RTL at commit 964cedc (see RTL freeze below).
+The outline was derived as the smallest core of the planned shape at
+which the synthesised cells fill 47% of what the macros, their halos and
+the keep-out leave, by bisection on the netlist of the RTL freeze (commit
+964cedc, see RTL freeze below). It is fixed since: the floorplan stage
+builds a core of 4,547 sites by 732 rows (245.538 x 197.640 um) with
+2.16 um to the die edge, a die of 249.858 x 201.960 um (50,461 um2), and
+the utilisation follows the netlist. Pins, the keep-out and the bump array
+are derived from that outline.
 
 .. list-table::
    :header-rows: 1
@@ -649,11 +712,11 @@ was frozen with the RTL at commit 964cedc (see RTL freeze below).
    * - area the cells need at 47%
      - 26,648 um2
    * - core
-     - 245.5 x 197.6 um (48,528 um2)
+     - 245.538 x 197.640 um (48,528 um2)
    * - macros with halos, keep-out
      - the rest of the core
    * - die
-     - 249.9 x 202.0 um
+     - 249.858 x 201.960 um
 
 Power grid and IR drop
 ----------------------
@@ -690,9 +753,11 @@ workload's power. Drop is linear in current, so at the workload's own power
 the limit is 3 / 1.25 = 2.4%, which sign-off checks. We share it out as
 about 1.2% from the bumps to M7, 0.8% from M7 to the rails and 0.4% margin.
 The shift case (half the flops toggling at 200 MHz, the clock trees
-running, 0.2 mW for each SRAM) is held to 3% by the project's own script.
+running, 0.2 mW for each SRAM, an estimate) is held to 3% by the project's
+own script.
 
-SRAM power. The fakeram Liberty charges 1.345 pJ on each clock edge, and
+SRAM power. The fakeram Liberty, a typical-only view, charges 1.345 pJ on
+each clock edge, and
 the wrappers gate the macro clock, so a macro takes 2.69 pJ per access,
 2.96 mW at one access a cycle at 1.1 GHz. The estimates (2.0 mW per
 256 x 128 and 3.0 mW per 256 x 32) are each macro's total, so sign-off adds
@@ -703,7 +768,7 @@ only the remainder over the workload's own accesses:
 
    * - macros
      - accesses per cycle, each
-     - Liberty power, each
+     - Liberty power, each (typical view)
      - estimate
      - added (power.macro_mw)
    * - 3 left luma lines
@@ -734,7 +799,14 @@ only the remainder over the workload's own accesses:
 
 The access rates are those of the sustained workload at 0.99 pairs per
 cycle. The sign-off power report gives the macros' Liberty power for the
-same workload, which checks this table.
+same workload, which checks this table against the same typical-only
+view. Every power figure here rests on that view or on the estimates
+[#sram]_.
+
+.. [#sram] Estimate. The SRAM views are typical only and serve every
+   corner, with the SRAM delays derated 10%, and the SRAM power figures are
+   estimates. Setup, hold, power and IR figures that rest on them are
+   estimates until characterised SRAM views are available.
 
 RTL freeze
 ----------
