@@ -178,3 +178,51 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - r11_size_attempts.rst
+   * - r12
+     - 4cf1da0 RTL, synthesis with clock gates (several settings)
+     - synthesis
+     - 48
+     - 73,813 (synthesis, 441 gates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r12_clock_gates.rst
+   * - r13a
+     - 03ade9b RTL and synthesis, gates as synthesised (working tree)
+     - final
+     - 48
+     - 89,601 (+14 macros)
+     - -
+     - +11.6 (flow, extracted)
+     - 0
+     - +7.8 (FF, flow)
+     - -
+     - 0
+     - r13_clock_gated_layout.rst
+   * - r13b
+     - as r13a, gates copied by location (working tree)
+     - final
+     - 48
+     - 90,262 (+14 macros)
+     - -
+     - +23.4 (flow, extracted)
+     - 0
+     - +7.4 (FF, flow)
+     - -
+     - 0
+     - r13_clock_gated_layout.rst
+   * - r13c
+     - 0026a4f
+     - final, sign-off slack, electrical, power, IR, equivalence, crossings
+     - 48
+     - 89,879 (+14 macros)
+     - 14,946
+     - +35.8
+     - 0
+     - +7.0 (FF)
+     - -
+     - 0
+     - r13_clock_gated_layout.rst
