@@ -17,6 +17,10 @@ define run_layout
 $(call layout_command,$(1),$(2)) || { grep -h "ERROR\|^Error\|findings\|^  " $(2) | grep -v "^  *read " | head -40; exit 1; }
 endef
 
+# VIEWS
+# Settings of the layout tool for the timing models.
+export VIEW_SETTINGS := tools/view_settings.tcl
+
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
