@@ -442,6 +442,16 @@ The models leave out:
   ring_clk, so a port path that crosses between the two clocks is
   modelled without its bound.
 * clock uncertainty, which the SoC applies at its level.
+* the cell derates on delay arcs. The clock-to-output and combinational
+  arcs carry nominal delays, while the setup and hold constraints at the
+  inputs include the 5% early and late derates of the constraints. The
+  SoC applies its own derate to the block's arcs.
+
+The output arcs are indexed by the load on the port, and that axis starts
+at the capacitance of the block's own wire to the pin, which the model
+gives as the pin's capacitance (up to about 11 fF, on the scan outputs).
+A timer that leaves the pin capacitance out of the net load reads such an
+output up to about 36 ps too early at SS.
 
 Each model holds its mode's case analysis on scan_en, test_mode and the
 idle clocks, so it is valid in that mode only.
@@ -450,9 +460,12 @@ The project's own checks compare each model with flat timing of the
 routed block with its SPEF, in every mode at both corners. The flat run
 reads the same constraints without the driving cells, and for every port
 it compares the setup and hold constraint at each input and the clock to
-output delay at each output with the model's arcs. The check fails on any
-difference beyond its tolerance, and its results will be recorded with the
-next sign-off run.
+output delay at each output with the model's arcs, scaling the model's
+delay arcs by the derates. The check fails on any difference beyond 5 ps,
+half the hold uncertainty. The layout tool's own timer treats gate inputs
+that carry the same signal as switching together, which made the ready
+inputs' hold constraint 14 ps larger than OpenSTA's flat figure; the
+models are therefore written with every input timed alone.
 
 For flat timing of the block inside the SoC, note that some versions of
 OpenSTA disable the unconditional rising CLK to GCLK arc of the kit's ICG

@@ -7,7 +7,7 @@ VIEWS_WORK := $(FLOW_DIR)/views_work
 VIEW_CORNERS := ss ff
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_TOP).odb
 VIEWS_INPUTS := $(FINAL_DB) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_TOP).chains.json \
-  $(MODE_SDC) flow/setup.tcl flow/views.tcl
+  $(MODE_SDC) flow/setup.tcl flow/views.tcl $(VIEW_SETTINGS)
 
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN_TOP).lef
 VIEWS_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)

@@ -103,6 +103,12 @@ if {$step eq "model"} {
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
 
+  # The layout tool's own settings for the models come from the make
+  # include.
+  if {[info exists ::env(VIEW_SETTINGS)]} {
+    source $::env(VIEW_SETTINGS)
+  }
+
   write_timing_model -library_name ${top}_${mode}_$corner $views/${top}_${mode}_$corner.lib
   report_checks -path_delay max -digits 1 -format end > $::env(VIEW_REPORT)
 }
