@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 set period [get_property [get_clocks shift_clk0] period]
 set failures {}
 set figures {}
-puts [format "%-6s %7s %10s %10s %10s  %s" group flops "early ps" "late ps" "spread ps" clock]
+puts [format "%-6s %7s %10s %10s %10s %10s  %s" group flops "early ps" "mean ps" "late ps" "spread ps" clock]
 foreach group {0 1 2 3} {
   set flops [dict get $group_flops $group]
   if {![llength $flops]} {
@@ -81,7 +81,9 @@ foreach group {0 1 2 3} {
   set first($group) [tcl::mathfunc::min {*}$early]
   set last($group) [tcl::mathfunc::max {*}$late]
   set spread($group) [expr {$last($group) - [tcl::mathfunc::min {*}$late]}]
-  puts [format "%-6d %7d %10.1f %10.1f %10.1f  %s" $group [llength $flops] $first($group) $last($group) $spread($group) [dict keys $clock_names]]
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  puts [format "%-6d %7d %10.1f %10.1f %10.1f %10.1f  %s" $group [llength $flops] $first($group) $mean $last($group) \
+    $spread($group) [dict keys $clock_names]]
   if {[dict keys $clock_names] ne [list shift_clk$group]} {
     lappend failures "group $group is clocked by [join [dict keys $clock_names] {, }]"
   }
@@ -98,6 +100,7 @@ foreach group {0 1 2 3} {
   set next [expr {($group + 1) % 4}]
   if {[info exists last($group)] && [info exists first($next)]} {
     set spacing [expr {$first($next) - $last($group) + ($next == 0 ? $period : 0.0)}]
+    puts [format "spacing group %d to %d: %.3f ns" $group $next [expr {$spacing / 1000.0}]]
     if {$worst_spacing eq "" || $spacing < [lindex $worst_spacing 0]} {
       set worst_spacing [list $spacing "group $group to $next"]
     }
