@@ -13,8 +13,11 @@ test-units:
 	$(MAKE) -C tests/units/video
 	python3 tests/units/estimator/run_estimator.py
 
+# The mutants take the longest of all that make ci runs, so the function
+# checks get the most cores.
+FUNCTION_SIGNOFF_JOBS ?= 8
 signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN_TOP).toml -j $(FUNCTION_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 
 # The function checks, the benches and the flow run side by side; each
 # job's output is printed whole when it ends.
