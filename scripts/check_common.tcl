@@ -79,8 +79,15 @@ proc load_parasitics {} {
       return "wires estimated from placement"
     }
     extract {
+      # The extractor keeps its results in the database; the timer sees
+      # them only once they are written out and read back as SPEF.
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file [need_file $::platform_dir/rcx_patterns.rules]
+      set spef [file join [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "/tmp"}] extracted_[pid].spef]
+      file mkdir [file dirname $spef]
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
       return "wires extracted"
     }
     default {
