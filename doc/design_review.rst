@@ -257,8 +257,11 @@ Clock gating review
        which adds a 2 fF gate pin to the tree for less than a flop's worth
        of saving.
      - minor
-     - A bank is cut only while each copy keeps at least four flops.
-     - scan stage report (gates split, copies added)
+     - No change. A floor of four flops a copy was tried (run r13c) and
+       left seven flops over 140 um on one gate, with a 59 ps edge at the
+       typical corner; the span limit governs, and small copies are the
+       lesser cost.
+     - scan stage report (gates split, copies added); check_clock_slew
    * - R3-8
      - In capture the reset ports reach some 10,300 bits at speed with no
        budget.

@@ -29,9 +29,10 @@ proc centre {inst} {
 # their data, so one gate may reach flops across the die. A gate whose
 # flops span more than 25 um (half perimeter) is copied, and the flops are
 # cut in halves along the longer side until each copy's span is within
-# that, keeping at least four flops behind each copy. Each copy stands at
-# the centre of its flops, so that every gate drives a tight cluster at a
-# leaf of its tree.
+# that. Each copy stands at the centre of its flops, so that every gate
+# drives a tight cluster at a leaf of its tree. A floor on the flops behind
+# a copy would leave far flops on one gate: seven flops over 140 um gave a
+# 59 ps edge at the typical corner.
 set split_span [expr {round(25.0 * $dbu)}]
 
 proc span {cells} {
@@ -43,7 +44,7 @@ proc span {cells} {
 
 proc clusters {cells limit} {
   lassign [span $cells] width height
-  if {$width + $height <= $limit || [llength $cells] < 8} {
+  if {$width + $height <= $limit || [llength $cells] < 2} {
     return [list $cells]
   }
   set index [expr {$width >= $height ? 1 : 2}]
