@@ -110,6 +110,11 @@ build/signoff/r13c); the project's own checks ran on the same layout.
      - not measured (no limit set)
      - 36.5 / 20.4 ps against 60 ps, every mode
 
+The last four rows, in both columns, came from the project's own timing
+checks, which then read no wire parasitics (run r14 found it). They are
+wire-less figures and understate arrivals and edges; run r15 gives them
+with the wires.
+
 The gates save 10.8% of the synthesised cells and 2.5% of the placed
 ones. Most of the difference goes to hold buffers: chain links between a
 gated flop and a neighbour on another leaf needed hold delay about 30% of
@@ -160,6 +165,7 @@ is kept. The ready inputs' margin stays open in signoff/pending.
 What was not run
 ----------------
 
-These figures come from the main build, not yet from a clean checkout,
-and sign-off's other checks (equivalence, RTL, gate-level simulation,
-crossings, structure, DRC, LVS) were not run on r13c here.
+These figures come from the main build, not from a clean checkout. Sign-off's
+equivalence, RTL, gate-level simulation, crossings, structure, placement,
+routing and macro checks then passed on r13c in a second ``--only`` run;
+its goals check stopped only because the bench was left out of that run.

@@ -226,3 +226,16 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r13_clock_gated_layout.rst
+   * - r14
+     - 2d0064f
+     - make signoff from a clean checkout, SIGNOFF PASS; project checks then
+       found to run without wires, run stopped
+     - 48
+     - 89,879 (+14 macros)
+     - 14,946
+     - +35.8
+     - 0
+     - +7.0 (FF)
+     - -
+     - 0
+     - r14_clean_make_signoff_r13c.rst
