@@ -11,7 +11,7 @@ staggered-clock scan, and signed off as one flat level, `peony_s3d`, in
 three modes (func, shift, capture). Being one flat level, its own sign-off
 timing is the flat timing.
 
-![routed layout](runs/r06_routed.png)
+![routed layout](runs/r13_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
@@ -20,59 +20,47 @@ and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Signed off at 4cf1da0.** `make signoff` from a clean checkout of
-commit 4cf1da0 rebuilt the design from RTL to GDS and ended SIGNOFF PASS
-(run r10, signoff 1.6d): every check of the sign-off command passed in
-func, shift and capture at SS, TT and FF, and the project's own checks
-passed. Later commits change only records, the text of the pending row
-and this file.
+**Not signed off at this commit yet.** The last layout signed off from a
+clean checkout is that of 4cf1da0 (run r10). Since then the design has
+gained register clock gating, the frozen outline as fixed dimensions,
+clock and data transition limits in every mode, a post-route ECO stage
+and checks of the hand-off views (runs r12 to r14). A clean `make signoff`
+of 2d0064f ended SIGNOFF PASS (r14), but it showed that the project's own
+timing checks had run without wire parasitics, and with the wires that
+layout fails the clock slew limit at SS. Both are fixed at 4920021, whose
+clean `make signoff` is run r15. Figures below are those of r13c (the
+layout signed off in r14) where they come from sign-off, and of r10
+before the gates where the table says so. Figures marked (est.) rest on
+the SRAMs' typical-only timing views, derated 10% in the constraints, or
+on the SRAM power estimates (specification, Timing budgets and Power grid
+and IR drop).
 
-The RTL is frozen at commit 964cedc (48 candidates, die 249.9 x 202.0 um);
-one later change (f87a48a, the reset bypass built from kit cells) answers a
-sign-off crossing failure. The floorplan derives the outline from the
-netlist, which gives a die of 249.0 x 201.4 um for f87a48a onwards. The
-RTL, constraints and flow have not changed since bd77c33 (r06); the whole
-sign-off runs of r07, r08 and r10 gave the same figures, and runs/signoff.csv holds r07's
-recorded figures. The table gives r10's.
-
-| target | measured | run, commit |
+| target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode | setup +24.1 ps (func and capture), +271.6 ps (shift), at SS with extracted parasitics | r10, 4cf1da0 |
-| hold clean at FF and SS, every mode | hold +5.7 ps (FF), +17.3 ps (SS) | r10, 4cf1da0 |
-| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r10, 4cf1da0 |
-| video in to packed out at most 12 cycles | 11 cycles | r10, 4cf1da0 |
-| about 50,000 placed instances, CANDIDATES 48 to 80 | **missed**: 92,224 standard cells and 14 macros at 48, the setting nearest the estimate | r10, 4cf1da0 |
-| starting utilisation 47% | 47.0% at the floorplan | r06 floorplan check |
-| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.89%, VSS 0.75% at the workload | r10, 4cf1da0 |
-| SLVT at most 25% of cells | 2.7% | r10, check_vt |
-| hold buffers under 8% of cell area | 1.46% | r10, check_hold_buffers |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.125 ns (SS) and 1.187 ns (FF) apart, groups within 33.3 and 16.8 ps | r10, check_stagger |
-| static IR in shift at most 3% | VDD 0.17%, VSS 0.17%, on the sign-off feed points | r10, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r10, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r10, check_reset_x |
-| keep-out free of cells and M1-M4, pins by side, macros R0/MY, M1-M7 signals | all pass | r06 floorplan check |
-| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r10, 4cf1da0 |
-
-Closed: the specification, the model and the testbench (bench, coverage
-and mutants pass in sign-off), the flow from RTL to GDS with scan groups
-and chains, the group clock trees and routing with no router violation,
-the power grid (IR drop), the scan ports' budgets in every mode, the hand-off
-views, `make signoff` end to end from a clean checkout, and the project's
-own checks listed above.
+| pclk 1.1 GHz at SS, every mode | setup +35.8 ps (func and capture), +250.7 ps (shift), at SS with extracted parasitics (est.) | r14 |
+| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +22.0 ps (SS) (est.) | r14 |
+| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r14 |
+| video in to packed out at most 12 cycles | 11 cycles | r14 |
+| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 89,879 standard cells and 14 macros; the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r13, r14 |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r14 |
+| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | passed in sign-off at 81.6 mW (est.) | r14 |
+| SLVT at most 25% of cells | 3.1% | r13c, check_vt |
+| hold buffers under 8% of cell area | 4.01% | r13c, check_hold_buffers |
+| every clock tree pin within 60 ps, every mode at SS and FF | r13c fails at SS (63.7 ps); the layout of 4920021 reads 55.6 ps in func at SS | r14, r15 |
+| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r14 |
 
 Open:
 
-- the size estimate: about 50,000 placed instances were planned, and
-  92,224 standard cells are placed at the smallest accepted candidate
-  count (runs r01, r10). The registers with the inverters on their QN
-  outputs and the gates that hold their enables take about 50,900 cells
-  before any logic; freeing the fractional cell sizes and inferring clock
-  gates were tried and not taken (r11). Listed in `signoff/pending`;
+- the clean `make signoff` of the current commit (r15), with the project's
+  checks on extracted wires: shift spacing and spread, shift IR, clock
+  slew in every mode, the scan shift simulation and the view checks;
+- the ready inputs' setup margin (+34.6 and +47.9 ps against +97.5 ps for
+  the DMA inputs), whose cause r13 gives; listed in `signoff/pending`;
 - five mutants survive in the bench (within the sign-off bars) for which
   no legal input that shows them was found; r09 gives each with its
   reasoning;
-- no SDC sets a clock-path slew limit, so the project's clock slew script
-  reports N/A in every mode and corner.
+- release 1.0 (hand-off notes are in doc/integration.rst, with figures of
+  r10 still to be replaced).
 
 ## Using the repository
 
@@ -87,12 +75,15 @@ their versions and the step each one runs, are listed in
 |---|---|
 | `make ci` | the test command: model tests, unit benches, the sign-off function checks (lock, design, bench, coverage, mutants), and the flow through placement with its constraint, layout, floorplan, equivalence and early sign-off checks |
 | `bash .ci/run` | installs what the tests use, then `make ci` |
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | the flow stages, each redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `final` | the flow stages, each redone only when its inputs' content changes; `eco` repairs the routed layout on extracted wires, with any scripted edits in `flow/eco/`, and routes what changed |
+| `make views` | the hand-off views: GDS, LEF abstract, netlist, SPEF at SS and FF, a timing model for each mode and corner, each mode's SDC and the chain description, in `build/flow/views/` |
 | `make signoff` | the flow to GDS, the bump feed points compared with the configuration, the whole sign-off run (with `SIGNOFF_ARGS=--record` it rewrites runs/signoff.csv), the hand-off views and the project's own checks; about two hours |
 | `make bump-points` | rewrites the sign-off configuration's supply feed points from the routed layout |
-| `make check-scripts`, `make check-scripts-selftest` | the project's own checks on the routed layout, and each of them seen to fail on its bad input |
+| `make check-scripts`, `make check-scripts-selftest` | the project's own checks on the routed layout and its views, and each of them seen to fail on its bad input |
+| `make icg-case` | times the gated-flop case of `tests/cases/icg_shift` in each timer |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench cases from the reference model |
 | `bash tests/bench/run_bench.sh` | runs the twelve bench runs outside sign-off |
 
-The hand-off views (GDS, DEF, netlist, chain description) are written to
-`build/flow/final/`; `build/` is never committed.
+The hand-off views are written to `build/flow/views/`; `build/` is never
+committed. The integration notes for the SoC are
+[doc/integration.rst](doc/integration.rst).
