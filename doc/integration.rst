@@ -9,10 +9,10 @@ needs for that. What each port carries is in the Peony-S3D interface note,
 and the budgets behind the timing models are in the Timing budgets section
 of the Peony-S3D specification.
 
-Figures from sign-off runs carry the run's name. The latest whole
-sign-off (r10) was made on the layout before the inferred clock gates, the
-frozen outline, the slew limits and the post-route ECO stage, so its
-figures will change with the next sign-off run.
+Figures from sign-off runs carry the run's name. They come from r15, the
+whole sign-off of the layout with the inferred clock gates, the frozen
+outline, the slew limits and the post-route ECO stage, unless the row
+says otherwise.
 
 Footprint
 ---------
@@ -34,15 +34,10 @@ southwest corner.
      - x from 199.886 to 249.858 um, y from 0 to 40.392 um
    * - macros
      - ten fakeram_256x128 and four fakeram7_256x32, each with a 2 um halo
-   * - placed standard cells, cell area (r10)
-     - 92,224 and 14,880 um2, with 82,887 cells after synthesis
-   * - utilisation at the floorplan (r06)
-     - 47.0%
-
-The r10 layout had a die of 249.0 x 201.4 um, because the outline was
-then derived from the netlist. Utilisation now follows the netlist inside
-the fixed outline, and the clock gates lower the cell count, so the next
-sign-off records both again.
+   * - placed standard cells, cell area (r15)
+     - 90,262 and 15,060 um2, with 73,949 cells after synthesis
+   * - utilisation of what macros, halos and keep-out leave (r15)
+     - 43.9%
 
 Keep-out
 ~~~~~~~~
@@ -168,15 +163,15 @@ Power and IR drop
      - limit
      - run
    * - sustained workload, typical corner
-     - 83.0 mW, of which 31.0 mW in the 14 SRAMs
-     - 0.89% / 0.75%
+     - 82.5 mW, of which 31.0 mW in the 14 SRAMs
+     - 0.84% / 0.73%
      - 2.4%
-     - r10
+     - r15
    * - shift, half the flops toggling at 200 MHz, 0.2 mW for each SRAM
-     - 18.0 mW
-     - 0.17% / 0.17%
+     - 20.8 mW
+     - 0.20% / 0.20%
      - 3%
-     - power r07, drop r10
+     - the project's shift IR check on the r15 layout (main build)
 
 The power and drop figures rest on the SRAM power estimates, and the
 workload power on the typical-only SRAM views as well (see Estimates).
@@ -368,17 +363,17 @@ of the two reset synchronisers are not scan flops and lie on no chain.
      - target
      - run
    * - chains
-     - 16 of 1,300 to 1,301 cells, flushed with no mismatch
+     - 16 of 1,300 to 1,301 cells
      - lengths within one
-     - r10
+     - r15
    * - spacing of consecutive groups, SS / FF
-     - 1.125 ns / 1.187 ns
+     - 1.150 ns / 1.195 ns
      - at least 1.0 ns
-     - r10
+     - r15
    * - arrival spread inside a group, SS / FF
-     - 33.3 ps / 16.8 ps
+     - 26.3 ps / 14.5 ps
      - at most 80 ps
-     - r10
+     - r15
 
 The chain description (``peony_s3d.chains.json``) is written from the
 routed layout by tracing each chain from ``scan_in[i]`` to
@@ -486,20 +481,24 @@ Latest figures
      - value
      - run
    * - setup slack at SS, func and capture / shift
-     - +24.1 ps / +271.6 ps
-     - r10
+     - +26.0 ps / +251.0 ps
+     - r15
    * - hold slack at FF / SS, every mode
-     - +5.7 ps / +17.3 ps
-     - r10
-   * - worst setup path, func and capture
-     - ``wb_r_ready`` to ``u_pack.advance``
-     - r07 (repeated in r10)
+     - +7.0 ps / +21.2 ps
+     - r15
+   * - worst setup paths, func and capture
+     - inside the estimator (+26.0 ps), then ``wb_l_ready`` to
+       ``u_pack.out_valid[0]`` (+33.1 ps)
+     - r15
+   * - clock slew at register pins, TT
+     - 36.1 ps
+     - r15
    * - SLVT share of cells
-     - 2.7%
-     - r10
+     - 4.0%
+     - r15
    * - hold buffers, share of cell area
-     - 1.46%
-     - r10
+     - 4.04%
+     - r15
 
 The setup and hold slacks are estimates in that they include SRAM paths
 timed with typical-only views (see Estimates).
@@ -517,18 +516,14 @@ Figures in these notes that rest on the following estimates say so:
   for each 256 x 32 at the workload, and 0.2 mW each in shift. Sign-off
   adds to the Liberty power only the remainder of each estimate over the
   workload's own accesses, as the specification's Power grid and IR drop
-  section derives. The 31.0 mW of SRAM power (r10), the total power and
-  both IR figures rest on these estimates.
+  section derives. The SRAM power, the total power and both IR figures
+  rest on these estimates.
 
 Not checked
 -----------
 
-* The inferred clock gates, the fixed outline, the slew limits and the
-  post-route ECO stage came after r10. No whole sign-off has yet run on
-  them, so every figure above is from the earlier layout.
-* The clock slew limit has no recorded measurement yet. In r10 no
-  constraint set a clock-path limit, and the check reported N/A.
-* The timing model comparison has no recorded result yet.
+* The timing model comparison of r15 is given in that run's record; it
+  compares the models with OpenSTA's flat timing only.
 * The SRAMs have no layout in the GDS. Each stands as an
   empty cell under its macro name (``fakeram_256x128``,
   ``fakeram7_256x32``), so DRC and LVS treat them as black boxes, and the

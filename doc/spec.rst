@@ -817,13 +817,13 @@ each register costs in this library: ASAP7's flip-flops give QN only, so
 every register that logic reads takes an inverter, and no flip-flop has
 an enable pin, so every register with an enable that is not clock gated
 takes a gate that feeds its own value back. Registers, their inverters and
-their hold gates alone come to about 41,000 cells. CANDIDATES cannot bring
+their hold gates alone come to about 41,300 cells. CANDIDATES cannot bring
 the count down to the estimate: 48 is its lowest accepted setting, and each
 candidate costs about 300 cells between 48 and 64 and about 560 between 64
 and 80 (synthesis at 48, 64 and 80, run r13).
 
-We therefore plan on the measured size of the layout with the clock gates
-(run r13, 48 candidates), read off the routed netlist by
+We therefore plan on the measured size of the signed-off layout with the
+clock gates (run r15, 48 candidates), read off the routed netlist by
 scripts/size_breakdown.py. Taps, fill and decoupling cells are left out.
 
 .. list-table::
@@ -834,29 +834,29 @@ scripts/size_breakdown.py. Taps, fill and decoupling cells are left out.
    * - registers (scan flops and the 14 non-scan flops)
      - 20,829
    * - inverters on a register's QN
-     - 10,996
+     - 10,987
    * - gates that hold an enable's value (registers with a synchronous
        reset and an enable)
-     - 9,542
-   * - clock gates (441 inferred, 114 copies, 18 in the wrappers and the
+     - 9,485
+   * - clock gates (441 inferred, 227 copies, 18 in the wrappers and the
        shift clock generator)
-     - 573
+     - 686
    * - logic of the estimator (u_disparity)
-     - 13,974
+     - 13,980
    * - logic of the planes (u_plane_fetch)
-     - 8,834
+     - 8,831
    * - logic of the blender (u_blend)
-     - 4,152
+     - 4,154
    * - logic of the other units and the top
-     - 4,833
+     - 4,892
    * - clock tree buffers
-     - 1,027
+     - 1,013
    * - hold buffers
-     - 7,317
+     - 7,409
    * - repair and port buffers
-     - 7,802
+     - 7,996
    * - all standard cells
-     - 89,879, with 14 SRAM macros
+     - 90,262, with 14 SRAM macros
 
 The planned size is therefore about 90,000 placed standard cells and 14
 macros at CANDIDATES = 48, within the 100,000 that the limits allow. The
@@ -871,6 +871,6 @@ above (die 249.858 x 201.960 um). Later RTL changes need a reason from a
 report, a review finding or a failing test, and each is recorded with it in
 runs/.
 
-The register clock gates of runs r12 and r13 changed no RTL: synthesis
+The register clock gates of runs r12 to r15 changed no RTL: synthesis
 infers them from the enables as written, and the equivalence check proves
 the netlist against the frozen text.

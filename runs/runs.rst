@@ -239,3 +239,15 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r14_clean_make_signoff_r13c.rst
+   * - r15
+     - 4920021
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - 48
+     - 90,262 (+14 macros)
+     - 15,060
+     - +26.0
+     - 0
+     - +7.0 (FF)
+     - -
+     - 0
+     - r15_clean_make_signoff.rst

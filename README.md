@@ -11,7 +11,7 @@ staggered-clock scan, and signed off as one flat level, `peony_s3d`, in
 three modes (func, shift, capture). Being one flat level, its own sign-off
 timing is the flat timing.
 
-![routed layout](runs/r13_routed.png)
+![routed layout](runs/r15_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
@@ -20,47 +20,59 @@ and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-**Not signed off at this commit yet.** The last layout signed off from a
-clean checkout is that of 4cf1da0 (run r10). Since then the design has
-gained register clock gating, the frozen outline as fixed dimensions,
-clock and data transition limits in every mode, a post-route ECO stage
-and checks of the hand-off views (runs r12 to r14). A clean `make signoff`
-of 2d0064f ended SIGNOFF PASS (r14), but it showed that the project's own
-timing checks had run without wire parasitics, and with the wires that
-layout fails the clock slew limit at SS. Both are fixed at 4920021, whose
-clean `make signoff` is run r15. Figures below are those of r13c (the
-layout signed off in r14) where they come from sign-off, and of r10
-before the gates where the table says so. Figures marked (est.) rest on
-the SRAMs' typical-only timing views, derated 10% in the constraints, or
-on the SRAM power estimates (specification, Timing budgets and Power grid
-and IR drop).
+**Signed off at 4920021.** `make signoff` from a clean checkout of commit
+4920021 rebuilt the design from RTL to GDS and ended SIGNOFF PASS (run
+r15, signoff 1.6d): every check of the sign-off command passed in func,
+shift and capture at SS, TT and FF. runs/signoff.csv holds its figures.
+The project's own checks ran after it in the same make; r15 lists each
+result line, and the table gives those that had ended when this commit
+was made. Later commits change only records, this file and the
+integration notes.
+
+Since r10 the design has gained register clock gating (441 gates inferred
+by synthesis, 227 copies made by location), the outline frozen with the
+RTL as fixed dimensions, clock and data transition limits in every mode, a
+post-route ECO stage, checks of the hand-off views, and project timing
+checks that read extracted wires (runs r12 to r15). The RTL is frozen at
+commit 964cedc (48 candidates); one later change (f87a48a, the reset
+bypass built from kit cells) answers a sign-off crossing failure, and the
+gates changed no RTL. Figures marked (est.) rest on the SRAMs'
+typical-only timing views, derated 10% in the constraints, or on the SRAM
+power estimates (specification, Timing budgets and Power grid and IR
+drop).
 
 | target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode | setup +35.8 ps (func and capture), +250.7 ps (shift), at SS with extracted parasitics (est.) | r14 |
-| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +22.0 ps (SS) (est.) | r14 |
-| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r14 |
-| video in to packed out at most 12 cycles | 11 cycles | r14 |
-| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 89,879 standard cells and 14 macros; the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r13, r14 |
-| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r14 |
-| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | passed in sign-off at 81.6 mW (est.) | r14 |
-| SLVT at most 25% of cells | 3.1% | r13c, check_vt |
-| hold buffers under 8% of cell area | 4.01% | r13c, check_hold_buffers |
-| every clock tree pin within 60 ps, every mode at SS and FF | r13c fails at SS (63.7 ps); the layout of 4920021 reads 55.6 ps in func at SS | r14, r15 |
-| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r14 |
+| pclk 1.1 GHz at SS, every mode | setup +26.0 ps (func and capture), +251.0 ps (shift), at SS with extracted parasitics (est.) | r15 |
+| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +21.2 ps (SS) (est.) | r15 |
+| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r15 |
+| video in to packed out at most 12 cycles | 11 cycles | r15 |
+| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 90,262 standard cells and 14 macros (synthesis 73,949); the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r15 |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r15 |
+| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.84%, VSS 0.73% at 82.5 mW (est.) | r15 |
+| clock slew at register pins, sign-off's bar of 60 ps at TT | 36.1 ps | r15 |
+| every clock tree pin within 60 ps (constraints), every mode at SS and FF | func 55.6 ps (SS), 38.0 ps (FF) | r15, check_clock_slew |
+| SLVT at most 25% of cells | 4.0% | r15, check_vt |
+| hold buffers under 8% of cell area | 4.04% | r15, check_hold_buffers |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.150 ns (SS) and 1.195 ns (FF) apart, groups within 26.3 and 14.5 ps | r15, check_stagger |
+| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r15 |
 
 Open:
 
-- the clean `make signoff` of the current commit (r15), with the project's
-  checks on extracted wires: shift spacing and spread, shift IR, clock
-  slew in every mode, the scan shift simulation and the view checks;
-- the ready inputs' setup margin (+34.6 and +47.9 ps against +97.5 ps for
-  the DMA inputs), whose cause r13 gives; listed in `signoff/pending`;
+- the project's checks of r15 that had not ended at this commit (clock
+  slew in shift and capture, shift IR, the scan shift simulation, the
+  reset checks and the view checks); r15 and the next commit give them;
+- the ready inputs' setup margin (+33.1 ps for wb_l_ready against about
+  +97 ps for the DMA inputs), whose cause r13 gives; listed in
+  `signoff/pending`;
+- hold buffers rose from 1.46% to 4.04% of cell area with the gates
+  (r13 gives where they go; the cause is not fully found);
 - five mutants survive in the bench (within the sign-off bars) for which
   no legal input that shows them was found; r09 gives each with its
   reasoning;
-- release 1.0 (hand-off notes are in doc/integration.rst, with figures of
-  r10 still to be replaced).
+- release 1.0: the integration notes, the view checks and the shift
+  record are in, the release sign-off run (`--release`) and release notes
+  are not.
 
 ## Using the repository
 
