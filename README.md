@@ -65,6 +65,9 @@ Open:
 - the ready inputs' setup margin (+33.1 ps for wb_l_ready against about
   +97 ps for the DMA inputs), whose cause r13 gives; listed in
   `signoff/pending`;
+- the 10,345 register bits with a synchronous reset and an enable are not
+  clock gated, because synthesis gates no enable that reads a top-level
+  input behind the clock muxes (r12); listed in `signoff/pending`;
 - hold buffers rose from 1.46% to 4.04% of cell area with the gates
   (r13 gives where they go; the cause is not fully found);
 - five mutants survive in the bench (within the sign-off bars) for which
