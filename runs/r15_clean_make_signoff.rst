@@ -152,9 +152,8 @@ before (group 3 to group 0 across the 5 ns period), at SS: 1.159, 1.150,
 Project checks
 --------------
 
-The result lines of the project's checks in the same make, as far as they
-had ended when this record was written (the rest of the make was still
-running; the next commit adds them)::
+The hand-off views and every project check then ran in the same make,
+each with its result line below, and make exited 0 after 166 minutes::
 
    check_vt: SLVT 4.0% (3647 of 90262 standard cells), at most 25%; RVT 89.1%, LVT 6.8%, SLVT 4.0%; 114887 tap, fill, decap and macro instances not counted PASS
    check_hold_buffers: 4.04% of cell area (608.76 of 15059.61 um2) in 7409 instances named hold[0-9]* (BUFx2_ASAP7_75t_R 5055, BUFx4_ASAP7_75t_R 2354), under 8% PASS
@@ -162,8 +161,24 @@ running; the next commit adds them)::
    check_stagger_ff: flops per group 5206/5204/5204/5205, spacing 1.195 ns (group 1 to 2), at least 1.0, spread 14.5 ps (group 0), at most 80, wires extracted PASS
    check_clock_slew_func_ss: 24237 clock tree pins, worst 55.6 ps at clockgate$_335/CLK, limit 60.0 ps, 0 over, wires extracted PASS
    check_clock_slew_func_ff: 24237 clock tree pins, worst 38.0 ps at clockgate$_228_copy1/CLK, limit 60.0 ps, 0 over, wires extracted PASS
+   check_clock_slew_shift_ss: 24253 clock tree pins, worst 55.6 ps at clockgate$_335/CLK, limit 60.0 ps, 0 over, wires extracted PASS
+   check_clock_slew_shift_ff: 24253 clock tree pins, worst 38.0 ps at clockgate$_228_copy1/CLK, limit 60.0 ps, 0 over, wires extracted PASS
+   check_clock_slew_capture_ss: 24237 clock tree pins, worst 55.6 ps at clockgate$_335/CLK, limit 60.0 ps, 0 over, wires extracted PASS
+   check_clock_slew_capture_ff: 24237 clock tree pins, worst 38.0 ps at clockgate$_228_copy1/CLK, limit 60.0 ps, 0 over, wires extracted PASS
+   check_ir_shift: VDD 0.20% (1.4 mV, 120 feed points), VSS 0.20% (1.4 mV, 130 feed points), at most 3.0%; 20.838 mW with 20819 flop outputs at 0.5 toggles a shift cycle and 14 SRAMs at +0.2 mW, wires extracted; feed points from peony_s3d.feeds.txt, each within 0.0 um of a strap PASS
+   check_scan_shift: 16 chains of 1300 to 1301 cells, 62609 bits compared, 0 mismatches, 16699 of 20815 cells captured with 0 errors and 0 unknown, 0 scan_phase errors PASS
+   check_reset_x: both resets held 8 cycles of their clocks, 200 samples over 200 pclk cycles after them, 0 with unknown control outputs PASS
+   check_lef_abstract: 335 pins, 249.858 x 201.960 um, obstructions on 9 of 9 routing layers, keep-out 199.886-249.858 x 0.000-40.392 um open on M1-M4, 0 differences PASS
+   check_timing_models_func_ss: 333 ports, 1288 arcs, largest difference +0.6 ps (scan_out[9] max fall delay from pclk), tolerance 5 ps, 4 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
+   check_timing_models_shift_ss: 333 ports, 1314 arcs, largest difference +0.7 ps (wb_r_valid max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
+   check_timing_models_capture_ss: 333 ports, 1298 arcs, largest difference +0.6 ps (scan_out[9] max fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
+   check_timing_models_func_ff: 333 ports, 1288 arcs, largest difference +0.5 ps (scan_out[8] max fall delay from pclk), tolerance 5 ps, 4 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_timing_models_shift_ff: 333 ports, 1314 arcs, largest difference +0.5 ps (scan_out[5] max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_timing_models_capture_ff: 333 ports, 1298 arcs, largest difference +0.5 ps (scan_out[8] max fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_chain_description: 16 chains, 20815 cells, 14 non-scan flops, 0 differences PASS
 
-Shift IR on this layout, from the same check run in the main build
-(identical layout, the same figures above): VDD 0.20%, VSS 0.20% at
-20.8 mW with half the flops toggling per shift cycle and 0.2 mW for each
-SRAM (est.), limit 3%.
+``bash .ci/run`` in a fresh clone of 2d21d90 (the commit that first adds
+this record), with an empty HOME and no lock folder beside the checkout,
+ran ``make ci`` to the end and exited 0 after 941 s (15.7 minutes, while
+the project checks of this run shared the machine), against 25 minutes
+in r10.

@@ -23,11 +23,11 @@ and their records are in [runs/](runs/runs.rst).
 **Signed off at 4920021.** `make signoff` from a clean checkout of commit
 4920021 rebuilt the design from RTL to GDS and ended SIGNOFF PASS (run
 r15, signoff 1.6d): every check of the sign-off command passed in func,
-shift and capture at SS, TT and FF. runs/signoff.csv holds its figures.
-The project's own checks ran after it in the same make; r15 lists each
-result line, and the table gives those that had ended when this commit
-was made. Later commits change only records, this file and the
-integration notes.
+shift and capture at SS, TT and FF, and every one of the project's own
+checks then passed in the same make (r15 lists each result line). make
+exited 0 after 166 minutes. runs/signoff.csv holds its figures. Later
+commits change only records, this file, the pending rows and the
+integration notes. `bash .ci/run` passes in 15.7 minutes (r15).
 
 Since r10 the design has gained register clock gating (441 gates inferred
 by synthesis, 227 copies made by location), the outline frozen with the
@@ -51,7 +51,11 @@ drop).
 | die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r15 |
 | static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.84%, VSS 0.73% at 82.5 mW (est.) | r15 |
 | clock slew at register pins, sign-off's bar of 60 ps at TT | 36.1 ps | r15 |
-| every clock tree pin within 60 ps (constraints), every mode at SS and FF | func 55.6 ps (SS), 38.0 ps (FF) | r15, check_clock_slew |
+| every clock tree pin within 60 ps (constraints), every mode at SS and FF | 55.6 ps (SS), 38.0 ps (FF), every mode | r15, check_clock_slew |
+| static IR in shift at most 3% | VDD 0.20%, VSS 0.20% at 20.8 mW (est.) | r15, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r15, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r15, check_reset_x |
+| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.7 ps | r15 |
 | SLVT at most 25% of cells | 4.0% | r15, check_vt |
 | hold buffers under 8% of cell area | 4.04% | r15, check_hold_buffers |
 | shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.150 ns (SS) and 1.195 ns (FF) apart, groups within 26.3 and 14.5 ps | r15, check_stagger |
@@ -59,9 +63,6 @@ drop).
 
 Open:
 
-- the project's checks of r15 that had not ended at this commit (clock
-  slew in shift and capture, shift IR, the scan shift simulation, the
-  reset checks and the view checks); r15 and the next commit give them;
 - the ready inputs' setup margin (+33.1 ps for wb_l_ready against about
   +97 ps for the DMA inputs), whose cause r13 gives; listed in
   `signoff/pending`;
