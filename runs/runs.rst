@@ -251,3 +251,27 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r15_clean_make_signoff.rst
+   * - r16
+     - d820cda
+     - make signoff from a clean checkout, SIGNOFF PASS, release 1.0
+     - 48
+     - 90,262 (+14 macros)
+     - 15,060
+     - +26.0
+     - 0
+     - +7.0 (FF)
+     - -
+     - 0
+     - r16_release_1_0.rst
+   * - r17
+     - d820cda
+     - signoff run --release on r16's build, SIGNOFF PASS
+     - 48
+     - 90,262 (+14 macros)
+     - 15,060
+     - +26.0
+     - 0
+     - +7.0 (FF)
+     - -
+     - 0
+     - r16_release_1_0.rst
