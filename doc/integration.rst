@@ -12,7 +12,8 @@ of the Peony-S3D specification.
 Figures from sign-off runs carry the run's name. They come from r15, the
 whole sign-off of the layout with the inferred clock gates, the frozen
 outline, the slew limits and the post-route ECO stage, unless the row
-says otherwise.
+says otherwise. r16, the clean build of release 1.0, gave the same
+layout and the same figures.
 
 Footprint
 ---------

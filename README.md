@@ -13,53 +13,56 @@ timing is the flat timing.
 
 ![routed layout](runs/r15_routed.png)
 
+The routed layout (r15; r16 rebuilt the same DEF).
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
 review findings are in [doc/design_review.rst](doc/design_review.rst). Runs
 and their records are in [runs/](runs/runs.rst).
 
-## Status
+## Release 1.0
 
-**Signed off at 4920021.** `make signoff` from a clean checkout of commit
-4920021 rebuilt the design from RTL to GDS and ended SIGNOFF PASS (run
-r15, signoff 1.6d): every check of the sign-off command passed in func,
-shift and capture at SS, TT and FF, and every one of the project's own
-checks then passed in the same make (r15 lists each result line). make
-exited 0 after 166 minutes. runs/signoff.csv holds its figures. Later
-commits change only records, this file, the pending rows and the
-integration notes. `bash .ci/run` passes in 15.7 minutes (r15).
+**Release 1.0 is signed off.** It is built from commit d820cda.
+`make signoff` from a clean checkout of that commit rebuilt the design
+from RTL to GDS, ended SIGNOFF PASS and passed every project check (run
+r16, signoff 1.6d). `signoff run signoff/peony_s3d.toml --release` on
+that build then ended SIGNOFF PASS as well, with 29 checks passed and
+none open (run r17). r16 gave the same netlist, layout and figures as
+r15, the earlier clean run of 4920021, and runs/signoff.csv holds them.
+The commits after d820cda change only this file, `doc/` and `runs/`. What
+1.0 contains, how to build its hand-off views and its known limits are in
+the [release notes](doc/release_notes.rst). `bash .ci/run` passes in 15.7
+minutes (r15).
 
-Since r10 the design has gained register clock gating (441 gates inferred
-by synthesis, 227 copies made by location), the outline frozen with the
-RTL as fixed dimensions, clock and data transition limits in every mode, a
-post-route ECO stage, checks of the hand-off views, and project timing
-checks that read extracted wires (runs r12 to r15). The RTL is frozen at
-commit 964cedc (48 candidates); one later change (f87a48a, the reset
-bypass built from kit cells) answers a sign-off crossing failure, and the
-gates changed no RTL. Figures marked (est.) rest on the SRAMs'
-typical-only timing views, derated 10% in the constraints, or on the SRAM
-power estimates (specification, Timing budgets and Power grid and IR
-drop).
+The RTL is frozen at commit 964cedc (48 candidates); one later change
+(f87a48a, the reset bypass built from kit cells) answers a sign-off
+crossing failure. The layout has register clock gating (441 gates
+inferred by synthesis, 227 copies made by location), the outline frozen
+with the RTL as fixed dimensions, clock and data transition limits in
+every mode, a post-route ECO stage and checked hand-off views. Figures
+marked (est.) rest on the SRAMs' typical-only timing views, derated 10%
+in the constraints, or on the SRAM power estimates (specification,
+Timing budgets and Power grid and IR drop).
 
 | target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode | setup +26.0 ps (func and capture), +251.0 ps (shift), at SS with extracted parasitics (est.) | r15 |
-| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +21.2 ps (SS) (est.) | r15 |
-| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r15 |
-| video in to packed out at most 12 cycles | 11 cycles | r15 |
-| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 90,262 standard cells and 14 macros (synthesis 73,949); the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r15 |
-| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r15 |
-| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.84%, VSS 0.73% at 82.5 mW (est.) | r15 |
-| clock slew at register pins, sign-off's bar of 60 ps at TT | 36.1 ps | r15 |
-| every clock tree pin within 60 ps (constraints), every mode at SS and FF | 55.6 ps (SS), 38.0 ps (FF), every mode | r15, check_clock_slew |
-| static IR in shift at most 3% | VDD 0.20%, VSS 0.20% at 20.8 mW (est.) | r15, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r15, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r15, check_reset_x |
-| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.7 ps | r15 |
-| SLVT at most 25% of cells | 4.0% | r15, check_vt |
-| hold buffers under 8% of cell area | 4.04% | r15, check_hold_buffers |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.150 ns (SS) and 1.195 ns (FF) apart, groups within 26.3 and 14.5 ps | r15, check_stagger |
-| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r15 |
+| pclk 1.1 GHz at SS, every mode | setup +26.0 ps (func and capture), +251.0 ps (shift), at SS with extracted parasitics (est.) | r16 |
+| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +21.2 ps (SS) (est.) | r16 |
+| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r16 |
+| video in to packed out at most 12 cycles | 11 cycles | r16 |
+| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 90,262 standard cells and 14 macros (synthesis 73,949); the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r16 |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r16 |
+| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.84%, VSS 0.73% at 82.5 mW (est.) | r16 |
+| clock slew at register pins, sign-off's bar of 60 ps at TT | 36.1 ps | r16 |
+| every clock tree pin within 60 ps (constraints), every mode at SS and FF | 55.6 ps (SS), 38.0 ps (FF), every mode | r16, check_clock_slew |
+| static IR in shift at most 3% | VDD 0.20%, VSS 0.20% at 20.8 mW (est.) | r16, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r16, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r16, check_reset_x |
+| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.7 ps | r16 |
+| SLVT at most 25% of cells | 4.0% | r16, check_vt |
+| hold buffers under 8% of cell area | 4.04% | r16, check_hold_buffers |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.150 ns (SS) and 1.195 ns (FF) apart, groups within 26.3 and 14.5 ps | r16, check_stagger |
+| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r16 |
 
 Open:
 
@@ -73,10 +76,10 @@ Open:
   (r13 gives where they go; the cause is not fully found);
 - five mutants survive in the bench (within the sign-off bars) for which
   no legal input that shows them was found; r09 gives each with its
-  reasoning;
-- release 1.0: the integration notes, the view checks and the shift
-  record are in, the release sign-off run (`--release`) and release notes
-  are not.
+  reasoning.
+
+No check of the sign-off command judges these items, so release 1.0 is
+signed off with them open.
 
 ## Using the repository
 
