@@ -103,7 +103,7 @@ Each stage reruns only when the content of its inputs changes. The layout
 stages run with ``THREADS=8``, the default. Results repeat exactly at a
 fixed thread count but not across thread counts, so the figures of the
 README hold at 8 threads. ``bash .ci/run`` is the continuous integration
-entry and runs the tests through placement in about 16 minutes.
+entry and runs the tests through placement in about 17 minutes.
 
 Known limits and open items
 ---------------------------

@@ -229,3 +229,8 @@ The result line of each project check in r16::
    check_timing_models_shift_ff: 333 ports, 1314 arcs, largest difference +0.5 ps (scan_out[5] max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
    check_timing_models_capture_ff: 333 ports, 1298 arcs, largest difference +0.5 ps (scan_out[8] max fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
    check_chain_description: 16 chains, 20815 cells, 14 non-scan flops, 0 differences PASS
+
+``bash .ci/run`` in a fresh clone of b0f4537, the commit that heads the
+README as release 1.0, with an empty HOME and no lock folder beside the
+checkout, ran ``make ci`` to the end and exited 0 after 1,040 s
+(17.3 minutes).

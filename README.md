@@ -31,8 +31,8 @@ none open (run r17). r16 gave the same netlist, layout and figures as
 r15, the earlier clean run of 4920021, and runs/signoff.csv holds them.
 The commits after d820cda change only this file, `doc/` and `runs/`. What
 1.0 contains, how to build its hand-off views and its known limits are in
-the [release notes](doc/release_notes.rst). `bash .ci/run` passes in 15.7
-minutes (r15).
+the [release notes](doc/release_notes.rst). `bash .ci/run` in a fresh
+clone of b0f4537 with an empty HOME passed in 17.3 minutes.
 
 The RTL is frozen at commit 964cedc (48 candidates); one later change
 (f87a48a, the reset bypass built from kit cells) answers a sign-off
