@@ -2,6 +2,7 @@
 module s3d_plane_dma (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         dma_valid,
   input  logic [127:0] dma_data,
   input  logic         dma_plane,
@@ -14,7 +15,9 @@ module s3d_plane_dma (
   output logic         write_plane,
   output logic         write_buffer,
   output logic [7:0]   write_addr,
-  output logic [127:0] write_data
+  /* verilator lint_off MULTIDRIVEN */
+  output logic [127:0] write_data      // one gated clock per slice
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   // PORT REGISTERS
@@ -44,7 +47,9 @@ module s3d_plane_dma (
   // Two slots behind the port register. While the slots are empty the
   // port register is the head, so a streaming beat is written in the
   // cycle after its transfer.
-  logic [127:0] slot_data [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [127:0] slot_data [2];          // one gated clock per slice
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   slot_plane;
   logic [1:0]   slot_last;
   logic         write_pointer;
@@ -91,12 +96,26 @@ module s3d_plane_dma (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_data[0] <= '0;
-      slot_data[1] <= '0;
-    end else if (store) begin
-      slot_data[write_pointer] <= port_data;
+  // SLOT DATA
+  // One gate per 16 bits of a slot, open on the reset and on a store into
+  // that slot.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic gated_clk;
+
+      s3d_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | (store & (write_pointer == slot[0]))),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (rst)
+          slot_data[slot][16*slice +: 16] <= '0;
+        else
+          slot_data[slot][16*slice +: 16] <= port_data[16*slice +: 16];
+      end
     end
   end
 
@@ -104,41 +123,94 @@ module s3d_plane_dma (
   // A beat waits at the head while its plane's back buffer is complete.
   // A swap only happens on a complete buffer, so it never meets a write
   // of the same plane.
-  logic [7:0] beat [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0] beat [2];                 // one gated clock per plane
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0] beat_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat[0] <= '0;
-      beat[1] <= '0;
       complete <= '0;
     end else begin
       for (int plane = 0; plane < 2; plane++) begin
         if (swap[plane]) begin
           complete[plane] <= 1'b0;
         end else if (head_go && head_plane == plane[0]) begin
-          beat[plane] <= head_last ? 8'd0 : beat[plane] + 8'd1;
           complete[plane] <= head_last;
         end
       end
     end
   end
 
+  // BEAT COUNTERS
+  for (genvar plane = 0; plane < 2; plane++) begin : g_beat
+    logic gated_clk;
+
+    assign beat_step[plane] = ~swap[plane] & head_go & (head_plane == plane[0]);
+
+    s3d_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | beat_step[plane]),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst)
+        beat[plane] <= '0;
+      else if (head_last)
+        beat[plane] <= '0;
+      else
+        beat[plane] <= beat[plane] + 8'd1;
+    end
+  end
+
   // WRITE STAGE
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       write_valid <= 1'b0;
+    else
+      write_valid <= head_go;
+  end
+
+  // The address and the data are clocked only on a beat, through one gate
+  // for the address and one per 16 data bits.
+  logic write_clk;
+
+  s3d_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst | head_go),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
       write_plane <= 1'b0;
       write_buffer <= 1'b0;
       write_addr <= '0;
-      write_data <= '0;
     end else begin
-      write_valid <= head_go;
-      if (head_go) begin
-        write_plane <= head_plane;
-        write_buffer <= ~front[head_plane];
-        write_addr <= beat[head_plane];
-        write_data <= head_data;
-      end
+      write_plane <= head_plane;
+      write_buffer <= ~front[head_plane];
+      write_addr <= beat[head_plane];
+    end
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_write_data
+    logic gated_clk;
+
+    s3d_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | head_go),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst)
+        write_data[16*slice +: 16] <= '0;
+      else
+        write_data[16*slice +: 16] <= head_data[16*slice +: 16];
     end
   end
 

@@ -52,6 +52,7 @@ module s3d_plane_fetch (
   s3d_plane_dma u_dma (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .dma_valid     (dma_valid),
     .dma_data      (dma_data),
     .dma_plane     (dma_plane),
@@ -96,6 +97,8 @@ module s3d_plane_fetch (
   logic          frame_open;
   logic          last_line;
   logic [11:0]   line_plus;
+  logic          frame_start;
+  logic          line_clk;
 
   assign drained = ~position_busy & (&runs_idle) & ~(|read_valid);
   assign lines_complete = &(~cfg_plane_en | complete);
@@ -103,11 +106,11 @@ module s3d_plane_fetch (
   assign swap = line_start ? cfg_plane_en : 2'b00;
   assign issue = (state == READER_RUN) & go & room_ok;
   assign flush = (state == READER_FLUSH) & go;
+  assign frame_start = tracker_done & (state == READER_IDLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= READER_IDLE;
-      line <= '0;
       last_line <= 1'b0;
       line_plus <= '0;
       front <= '0;
@@ -116,10 +119,8 @@ module s3d_plane_fetch (
     end else begin
       case (state)
         READER_IDLE: begin
-          if (tracker_done) begin
+          if (tracker_done)
             state <= READER_SETUP;
-            line <= '0;
-          end
         end
         READER_SETUP: begin
           state <= READER_WAIT;
@@ -134,12 +135,10 @@ module s3d_plane_fetch (
         end
         READER_FLUSH: begin
           if (flush) begin
-            if (last_line) begin
+            if (last_line)
               state <= READER_IDLE;
-            end else begin
+            else
               state <= READER_WAIT;
-              line <= line_plus;
-            end
           end
         end
         default: begin
@@ -164,6 +163,25 @@ module s3d_plane_fetch (
     end
   end
 
+  // LINE NUMBER
+  // Clocked only at the frame start and at the end of each line but the
+  // last.
+  s3d_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (rst | frame_start | (flush & ~last_line)),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (rst)
+      line <= '0;
+    else if (frame_start)
+      line <= '0;
+    else
+      line <= line_plus;
+  end
+
   // POSITIONS
   logic        position_valid;
   logic        position_flush;
@@ -174,7 +192,8 @@ module s3d_plane_fetch (
   s3d_plane_position u_position (
     .clk              (clk),
     .rst              (rst),
-    .frame_start      (tracker_done & (state == READER_IDLE)),
+    .scan_en          (scan_en),
+    .frame_start      (frame_start),
     .ranges_ready     (ranges_ready),
     .line_start       (line_start),
     .line             (line),
@@ -213,6 +232,7 @@ module s3d_plane_fetch (
     s3d_plane_runs u_runs (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .advance       (go),
       .in_valid      (position_valid),
       .in_flush      (position_flush),
@@ -338,6 +358,7 @@ module s3d_plane_fetch (
     ) u_fill (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .front        (front[plane]),
       .run_valid    (run_valid[2*plane +: 2]),
       .run_shown    (run_shown[2*plane +: 2]),
@@ -366,6 +387,7 @@ module s3d_plane_fetch (
   logic        pop_last_line;
   logic [11:0] pop_line_plus;
   logic        pop_last;
+  logic        pop_line_clk;
 
   assign pop = ~pal_we & index_ready & (&ring_ready);
   assign pop_last = (pop_column == LAST_COLUMN) & pop_last_line;
@@ -375,7 +397,6 @@ module s3d_plane_fetch (
       head_block <= '0;
       head_lane <= '0;
       pop_column <= '0;
-      pop_line <= '0;
       pop_last_line <= 1'b0;
       pop_line_plus <= '0;
       index_valid <= 1'b0;
@@ -388,14 +409,10 @@ module s3d_plane_fetch (
         if (head_lane == 4'd15)
           head_block <= (head_block == BLOCK_BITS'(BLOCKS - 1)) ? '0 : head_block + 1'b1;
       end
-      if (tracker_done) begin
+      if (tracker_done)
         pop_column <= '0;
-        pop_line <= '0;
-      end else if (pop) begin
+      else if (pop)
         pop_column <= (pop_column == LAST_COLUMN) ? 12'd0 : pop_column + 12'd1;
-        if (pop_column == LAST_COLUMN)
-          pop_line <= pop_line_plus;
-      end
       pop_last_line <= pop_line == cfg_height - 12'd1;
       pop_line_plus <= pop_line + 12'd1;
       if (!pal_we) begin
@@ -407,6 +424,23 @@ module s3d_plane_fetch (
         end
       end
     end
+  end
+
+  // OUTPUT LINE NUMBER
+  s3d_clock_gate u_pop_line_gate (
+    .clk         (clk),
+    .enable      (rst | tracker_done | (pop & (pop_column == LAST_COLUMN))),
+    .test_enable (scan_en),
+    .gclk        (pop_line_clk)
+  );
+
+  always_ff @(posedge pop_line_clk) begin
+    if (rst)
+      pop_line <= '0;
+    else if (tracker_done)
+      pop_line <= '0;
+    else
+      pop_line <= pop_line_plus;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module s3d_plane_fill #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  front,          // buffer that holds the line
   input  logic [1:0]            run_valid,      // eye e at bit e
   input  logic [1:0]            run_shown,
@@ -199,6 +200,7 @@ module s3d_plane_fill #(
     ) u_ring (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .write_valid  (s3_valid[eye]),
       .write_shown  (s3_shown[eye]),
       .write_block  (s3_block[eye]),

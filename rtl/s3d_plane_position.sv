@@ -2,6 +2,7 @@
 module s3d_plane_position (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        frame_start,
   output logic        ranges_ready,
   input  logic        line_start,
@@ -101,10 +102,12 @@ module s3d_plane_position (
     end
   end
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] low_half [32];
-  logic [31:0] low_odd;
+  logic [31:0] low_odd;                 // one gated clock per bit
   logic [11:0] high_half [32];
-  logic [31:0] high_odd;
+  logic [31:0] high_odd;                // one gated clock per bit
+  /* verilator lint_on MULTIDRIVEN */
   logic [13:0] low_sum [2][2];
   logic [13:0] high_sum [2][2];
 
@@ -117,26 +120,58 @@ module s3d_plane_position (
     end
   end
 
+  // RANGE BOUNDS
+  // Two gates per range, one for each bound, open on the reset and on the
+  // setup of the range's region.
+  for (genvar range = 0; range < 32; range++) begin : g_range
+    localparam int EYE = range / 16;
+    localparam int KIND = (range / 8) % 2;
+    localparam int REGION = range % 8;
+
+    logic       setup_here;
+    logic [1:0] gated_clk;              // low bound, high bound
+
+    assign setup_here = setup_valid & (setup_index == 3'(REGION));
+
+    s3d_clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (rst | setup_here),
+      .test_enable (scan_en),
+      .gclk        (gated_clk[0])
+    );
+
+    s3d_clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (rst | setup_here),
+      .test_enable (scan_en),
+      .gclk        (gated_clk[1])
+    );
+
+    always_ff @(posedge gated_clk[0]) begin
+      if (rst) begin
+        low_half[range] <= '0;
+        low_odd[range] <= 1'b0;
+      end else begin
+        low_half[range] <= half_bound(low_sum[EYE][KIND]);
+        low_odd[range] <= low_sum[EYE][KIND][0];
+      end
+    end
+
+    always_ff @(posedge gated_clk[1]) begin
+      if (rst) begin
+        high_half[range] <= '0;
+        high_odd[range] <= 1'b0;
+      end else begin
+        high_half[range] <= half_bound(high_sum[EYE][KIND]);
+        high_odd[range] <= high_sum[EYE][KIND][0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int range = 0; range < 32; range++) begin
-        low_half[range] <= '0;
-        high_half[range] <= '0;
-      end
-      low_odd <= '0;
-      high_odd <= '0;
       ranges_ready <= 1'b0;
     end else begin
-      if (setup_valid) begin
-        for (int eye = 0; eye < 2; eye++) begin
-          for (int kind = 0; kind < 2; kind++) begin
-            low_half[16*eye + 8*kind + int'(setup_index)] <= half_bound(low_sum[eye][kind]);
-            low_odd[16*eye + 8*kind + int'(setup_index)] <= low_sum[eye][kind][0];
-            high_half[16*eye + 8*kind + int'(setup_index)] <= half_bound(high_sum[eye][kind]);
-            high_odd[16*eye + 8*kind + int'(setup_index)] <= high_sum[eye][kind][0];
-          end
-        end
-      end
       if (frame_start)
         ranges_ready <= 1'b0;
       else if (setup_valid && setup_index == 3'd7)
@@ -176,7 +211,6 @@ module s3d_plane_position (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_active <= '0;
       pair <= '0;
       above_low <= '0;
       below_high <= '0;
@@ -187,8 +221,6 @@ module s3d_plane_position (
         s1_inside[range] <= '0;
     end else begin
       if (line_start) begin
-        for (int region = 0; region < 8; region++)
-          row_active[region] <= cfg_region_en[region] & (cfg_region_y0[12*region +: 12] <= line) & (line <= cfg_region_y1[12*region +: 12]);
         pair <= '0;
         for (int range = 0; range < 32; range++) begin
           above_low[range] <= low_half[range][11];
@@ -206,6 +238,25 @@ module s3d_plane_position (
         for (int range = 0; range < 32; range++)
           s1_inside[range] <= covered[range];
       end
+    end
+  end
+
+  // ROWS OF THE LINE
+  logic row_clk;
+
+  s3d_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (rst | line_start),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (rst) begin
+      row_active <= '0;
+    end else begin
+      for (int region = 0; region < 8; region++)
+        row_active[region] <= cfg_region_en[region] & (cfg_region_y0[12*region +: 12] <= line) & (line <= cfg_region_y1[12*region +: 12]);
     end
   end
 

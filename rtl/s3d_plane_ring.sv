@@ -5,6 +5,7 @@ module s3d_plane_ring #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  write_valid,
   input  logic                  write_shown,
   input  logic [BLOCK_BITS-1:0] write_block,
@@ -38,23 +39,30 @@ module s3d_plane_ring #(
   end
 
   // SLOTS
+  // One gate per slot, open on the reset and on a write of that slot.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  slot_index [BLOCKS][16];
-  logic [15:0] slot_shown [BLOCKS];
+  logic [15:0] slot_shown [BLOCKS];     // one gated clock per bit
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int block = 0; block < BLOCKS; block++) begin
-        for (int lane = 0; lane < 16; lane++)
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+    for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+      logic gated_clk;
+
+      s3d_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | (lane_write[lane] & (lane_block[lane] == BLOCK_BITS'(block)))),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (rst) begin
           slot_index[block][lane] <= '0;
-        slot_shown[block] <= '0;
-      end
-    end else begin
-      for (int block = 0; block < BLOCKS; block++) begin
-        for (int lane = 0; lane < 16; lane++) begin
-          if (lane_write[lane] && lane_block[lane] == BLOCK_BITS'(block)) begin
-            slot_index[block][lane] <= write_word[8*lane +: 8];
-            slot_shown[block][lane] <= write_shown;
-          end
+          slot_shown[block][lane] <= 1'b0;
+        end else begin
+          slot_index[block][lane] <= write_word[8*lane +: 8];
+          slot_shown[block][lane] <= write_shown;
         end
       end
     end

@@ -2,6 +2,7 @@
 module s3d_plane_runs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic        in_valid,
   input  logic        in_flush,
@@ -120,7 +121,9 @@ module s3d_plane_runs (
   // slot and the second into the next. The position pipeline is held by a
   // register of space, which is one cycle late, so space leaves room for
   // two cycles of runs beyond those already emitted.
-  logic [16:0] entry [8];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [16:0] entry [8];               // two gated clocks per entry
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  write_pointer;
   logic [2:0]  write_next;
   logic [2:0]  read_pointer;
@@ -134,20 +137,57 @@ module s3d_plane_runs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int slot = 0; slot < 8; slot++)
-        entry[slot] <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (first_valid | second_valid)
-        entry[write_pointer] <= first_valid ? first_entry : second_entry;
-      if (first_valid & second_valid)
-        entry[write_next] <= second_entry;
       write_pointer <= write_pointer + 3'(pushes);
       if (do_pop)
         read_pointer <= read_pointer + 3'd1;
       count <= count + 4'(pushes) - 4'(do_pop);
+    end
+  end
+
+  // ENTRIES
+  // Two gates per entry, one for the shown flag and the high position
+  // bits and one for the rest, both open on the reset and on a write of
+  // the entry.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_entry
+    logic        first_here;
+    logic        second_here;
+    logic [16:0] value;
+    logic [1:0]  gated_clk;
+
+    assign first_here = (first_valid | second_valid) & (write_pointer == 3'(slot));
+    assign second_here = first_valid & second_valid & (write_next == 3'(slot));
+    assign value = (first_here & first_valid) ? first_entry : second_entry;
+
+    s3d_clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (rst | first_here | second_here),
+      .test_enable (scan_en),
+      .gclk        (gated_clk[1])
+    );
+
+    s3d_clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (rst | first_here | second_here),
+      .test_enable (scan_en),
+      .gclk        (gated_clk[0])
+    );
+
+    always_ff @(posedge gated_clk[1]) begin
+      if (rst)
+        entry[slot][16:8] <= '0;
+      else
+        entry[slot][16:8] <= value[16:8];
+    end
+
+    always_ff @(posedge gated_clk[0]) begin
+      if (rst)
+        entry[slot][7:0] <= '0;
+      else
+        entry[slot][7:0] <= value[7:0];
     end
   end
 
