@@ -115,7 +115,9 @@ module s3d_palette (
   // COLOUR QUEUE
   // The read data goes straight into the queue slot. A transparent pixel
   // is stored as zero, alpha included.
-  logic [127:0] slot_colour [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [127:0] slot_colour [DEPTH];    // one gated clock per slice
+  /* verilator lint_on MULTIDRIVEN */
   logic [$clog2(DEPTH)-1:0] write_pointer;
   logic [$clog2(DEPTH)-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
@@ -138,8 +140,6 @@ module s3d_palette (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int slot = 0; slot < DEPTH; slot++)
-        slot_colour[slot] <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -150,7 +150,6 @@ module s3d_palette (
       index_ready <= 1'b0;
     end else begin
       if (read_valid) begin
-        slot_colour[write_pointer] <= masked;
         write_pointer <= (write_pointer == ($clog2(DEPTH))'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (take)
@@ -162,6 +161,29 @@ module s3d_palette (
       index_lead <= count_next > LEAD;
       // one entry may wait in the fetch output register besides those counted
       index_ready <= reserved_next <= READY_LIMIT;
+    end
+  end
+
+  // COLOUR SLOTS
+  // One gate per 16 bits of a slot, open on the reset and on a write of
+  // that slot.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic gated_clk;
+
+      s3d_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | (read_valid & (write_pointer == ($clog2(DEPTH))'(slot)))),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (rst)
+          slot_colour[slot][16*slice +: 16] <= '0;
+        else
+          slot_colour[slot][16*slice +: 16] <= masked[16*slice +: 16];
+      end
     end
   end
 
