@@ -2,6 +2,7 @@
 module s3d_config (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         write_req,
   input  logic [15:0]  write_address,
@@ -29,10 +30,13 @@ module s3d_config (
   output logic [7:0]   cfg_comfort_near,
   output logic [7:0]   cfg_comfort_far,
   output logic [15:0]  cfg_default_place,
+  // Each bound loads in slices, one gate each.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [95:0]  cfg_region_x0,
   output logic [95:0]  cfg_region_x1,
   output logic [95:0]  cfg_region_y0,
   output logic [95:0]  cfg_region_y1,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [7:0]   cfg_region_en,
   output logic [7:0]   cfg_region_plane,
 
@@ -48,7 +52,9 @@ module s3d_config (
   logic         write_valid;     // taken word in the registers below
   logic [15:0]  taken_address;
   logic [7:0]   taken_data;
-  logic [23:0]  taken_colour;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [23:0]  taken_colour;    // two gates
+  /* verilator lint_on MULTIDRIVEN */
   logic         entry_hit;
   logic         clear_hit;
 
@@ -101,15 +107,59 @@ module s3d_config (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // TAKEN WORD
+  // Three gates of at most sixteen flops share the enable of the word.
+  logic taken_enable;
+  logic taken_address_clk;
+  logic taken_low_clk;
+  logic taken_high_clk;
+
+  assign taken_enable = rst | write_take;
+
+  s3d_clock_gate u_gate_taken_address (
+    .clk         (clk),
+    .enable      (taken_enable),
+    .test_enable (scan_en),
+    .gclk        (taken_address_clk)
+  );
+
+  s3d_clock_gate u_gate_taken_low (
+    .clk         (clk),
+    .enable      (taken_enable),
+    .test_enable (scan_en),
+    .gclk        (taken_low_clk)
+  );
+
+  s3d_clock_gate u_gate_taken_high (
+    .clk         (clk),
+    .enable      (taken_enable),
+    .test_enable (scan_en),
+    .gclk        (taken_high_clk)
+  );
+
+  always_ff @(posedge taken_address_clk) begin
     if (rst) begin
       taken_address <= 16'h0000;
-      taken_data <= 8'h00;
-      taken_colour <= 24'h000000;
-    end else if (write_take) begin
+    end else begin
       taken_address <= write_address;
+    end
+  end
+
+  always_ff @(posedge taken_low_clk) begin
+    if (rst) begin
+      taken_data <= 8'h00;
+      taken_colour[7:0] <= 8'h00;
+    end else begin
       taken_data <= write_data;
-      taken_colour <= write_colour;
+      taken_colour[7:0] <= write_colour[7:0];
+    end
+  end
+
+  always_ff @(posedge taken_high_clk) begin
+    if (rst) begin
+      taken_colour[23:8] <= 16'h0000;
+    end else begin
+      taken_colour[23:8] <= write_colour[23:8];
     end
   end
 
@@ -158,42 +208,200 @@ module s3d_config (
   );
 
   // ACTIVE BANK
-  // Reset values repeat those of the pending bank.
-  always_ff @(posedge clk) begin
+  // The whole bank loads at the frame boundary, at most sixteen flops
+  // behind each gate. Reset values repeat those of the pending bank.
+  logic active_enable;
+  logic active_mode_clk;
+  logic active_height_clk;
+  logic active_threshold_clk;
+  logic active_margin_clk;
+  logic active_comfort_clk;
+  logic active_default_clk;
+  logic active_select_clk;
+
+  assign active_enable = rst | boundary;
+
+  s3d_clock_gate u_gate_active_mode (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_mode_clk)
+  );
+
+  s3d_clock_gate u_gate_active_height (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_height_clk)
+  );
+
+  s3d_clock_gate u_gate_active_threshold (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_threshold_clk)
+  );
+
+  s3d_clock_gate u_gate_active_margin (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_margin_clk)
+  );
+
+  s3d_clock_gate u_gate_active_comfort (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_comfort_clk)
+  );
+
+  s3d_clock_gate u_gate_active_default (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_default_clk)
+  );
+
+  s3d_clock_gate u_gate_active_select (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gclk        (active_select_clk)
+  );
+
+  // mode, smoothing and placement margin
+  always_ff @(posedge active_mode_clk) begin
     if (rst) begin
       cfg_layout <= 1'b0;
       cfg_plane_en <= 2'b00;
-      cfg_height <= 12'd2160;
-      cfg_threshold <= 14'd1536;
-      cfg_margin <= 14'd64;
       cfg_smooth_k <= 3'd2;
       cfg_place_margin <= 8'd2;
-      cfg_comfort_near <= 8'd60;
-      cfg_comfort_far <= 8'hEC;
-      cfg_default_place <= 16'h0000;
-      cfg_region_x0 <= '0;
-      cfg_region_x1 <= '0;
-      cfg_region_y0 <= '0;
-      cfg_region_y1 <= '0;
-      cfg_region_en <= 8'h00;
-      cfg_region_plane <= 8'h00;
-    end else if (boundary) begin
+    end else begin
       cfg_layout <= pending_layout;
       cfg_plane_en <= pending_plane_en;
-      cfg_height <= pending_height;
-      cfg_threshold <= pending_threshold;
-      cfg_margin <= pending_margin;
       cfg_smooth_k <= pending_smooth_k;
       cfg_place_margin <= pending_place_margin;
+    end
+  end
+
+  always_ff @(posedge active_height_clk) begin
+    if (rst) begin
+      cfg_height <= 12'd2160;
+    end else begin
+      cfg_height <= pending_height;
+    end
+  end
+
+  always_ff @(posedge active_threshold_clk) begin
+    if (rst) begin
+      cfg_threshold <= 14'd1536;
+    end else begin
+      cfg_threshold <= pending_threshold;
+    end
+  end
+
+  always_ff @(posedge active_margin_clk) begin
+    if (rst) begin
+      cfg_margin <= 14'd64;
+    end else begin
+      cfg_margin <= pending_margin;
+    end
+  end
+
+  always_ff @(posedge active_comfort_clk) begin
+    if (rst) begin
+      cfg_comfort_near <= 8'd60;
+      cfg_comfort_far <= 8'hEC;
+    end else begin
       cfg_comfort_near <= pending_comfort_near;
       cfg_comfort_far <= pending_comfort_far;
+    end
+  end
+
+  always_ff @(posedge active_default_clk) begin
+    if (rst) begin
+      cfg_default_place <= 16'h0000;
+    end else begin
       cfg_default_place <= pending_default_place;
-      cfg_region_x0 <= pending_region_x0;
-      cfg_region_x1 <= pending_region_x1;
-      cfg_region_y0 <= pending_region_y0;
-      cfg_region_y1 <= pending_region_y1;
+    end
+  end
+
+  always_ff @(posedge active_select_clk) begin
+    if (rst) begin
+      cfg_region_en <= 8'h00;
+      cfg_region_plane <= 8'h00;
+    end else begin
       cfg_region_en <= pending_region_en;
       cfg_region_plane <= pending_region_plane;
+    end
+  end
+
+  // region bounds in 16-bit slices
+  for (genvar slice = 0; slice < 6; slice++) begin : g_active_region
+    logic x0_clk;
+    logic x1_clk;
+    logic y0_clk;
+    logic y1_clk;
+
+    s3d_clock_gate u_gate_x0 (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gclk        (x0_clk)
+    );
+
+    s3d_clock_gate u_gate_x1 (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gclk        (x1_clk)
+    );
+
+    s3d_clock_gate u_gate_y0 (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gclk        (y0_clk)
+    );
+
+    s3d_clock_gate u_gate_y1 (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gclk        (y1_clk)
+    );
+
+    always_ff @(posedge x0_clk) begin
+      if (rst) begin
+        cfg_region_x0[16*slice +: 16] <= '0;
+      end else begin
+        cfg_region_x0[16*slice +: 16] <= pending_region_x0[16*slice +: 16];
+      end
+    end
+
+    always_ff @(posedge x1_clk) begin
+      if (rst) begin
+        cfg_region_x1[16*slice +: 16] <= '0;
+      end else begin
+        cfg_region_x1[16*slice +: 16] <= pending_region_x1[16*slice +: 16];
+      end
+    end
+
+    always_ff @(posedge y0_clk) begin
+      if (rst) begin
+        cfg_region_y0[16*slice +: 16] <= '0;
+      end else begin
+        cfg_region_y0[16*slice +: 16] <= pending_region_y0[16*slice +: 16];
+      end
+    end
+
+    always_ff @(posedge y1_clk) begin
+      if (rst) begin
+        cfg_region_y1[16*slice +: 16] <= '0;
+      end else begin
+        cfg_region_y1[16*slice +: 16] <= pending_region_y1[16*slice +: 16];
+      end
     end
   end
 
@@ -233,11 +441,23 @@ module s3d_config (
 
   // A word held back keeps the counts of its own boundary. Depth and
   // placement do not change until the tracker's next update.
-  always_ff @(posedge clk) begin
+  logic waiting_enable;
+  logic waiting_clk;
+
+  assign waiting_enable = rst | (status_send & ~status_start);
+
+  s3d_clock_gate u_gate_waiting (
+    .clk         (clk),
+    .enable      (waiting_enable),
+    .test_enable (scan_en),
+    .gclk        (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     if (rst) begin
       waiting_errors <= 8'h00;
       waiting_frames <= 8'h00;
-    end else if (status_send && !status_start) begin
+    end else begin
       waiting_errors <= sync_errors;
       waiting_frames <= frame_count;
     end

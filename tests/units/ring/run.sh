@@ -25,12 +25,16 @@ rtl_files=(
   "$root/rtl/s3d_config_bank.sv"
   "$root/rtl/s3d_ring.sv"
   "$root/rtl/s3d_config.sv"
+  "$root/rtl/s3d_clock_gate.sv"
 )
+matches=("$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v)
+cell_models=("${matches[0]}")
 
 # LINT
 for module in s3d_config_bank s3d_ring s3d_config; do
   log=$build/lint_$module.log
-  verilator --lint-only -Wall --top-module "$module" "${rtl_files[@]}" > "$log" 2>&1
+  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module "$module" \
+    "$root/tests/units/lint.vlt" "${rtl_files[@]}" "${cell_models[@]}" > "$log" 2>&1
   record $? "lint $module" "$log"
 done
 

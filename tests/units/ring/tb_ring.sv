@@ -150,6 +150,7 @@ module tb_ring;
   s3d_config u_config (
     .clk               (pclk),
     .rst               (prst),
+    .scan_en           (1'b0),
     .write_req         (write_req),
     .write_address     (write_address),
     .write_data        (write_data),
