@@ -335,6 +335,7 @@ module peony_s3d #(
   s3d_depth_tracker u_depth_tracker (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .boundary          (boundary),
     .frame_near_valid  (frame_near_valid),
     .frame_near        (frame_near),

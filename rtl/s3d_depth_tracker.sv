@@ -2,6 +2,7 @@
 module s3d_depth_tracker (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        boundary,
   input  logic [7:0]  frame_near_valid,
   input  logic [63:0] frame_near,
@@ -10,26 +11,61 @@ module s3d_depth_tracker (
   input  logic [7:0]  cfg_comfort_near,
   input  logic [7:0]  cfg_comfort_far,
   input  logic [15:0] cfg_default_place,
+  // Each region's bytes load behind a gate of their own.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [63:0] offset_l,
   output logic [63:0] offset_r,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [15:0] default_offset_l,
   output logic [15:0] default_offset_r,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [63:0] status_depth,
   output logic [63:0] status_place,
+  /* verilator lint_on MULTIDRIVEN */
   output logic        tracker_done
 );
 
   // FRAME RESULTS
+  logic        frame_enable;
+  logic        near_valid_clk;
   logic [7:0]  near_valid;
-  logic [63:0] near;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] near;           // four gates
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
+  assign frame_enable = rst | boundary;
+
+  s3d_clock_gate u_gate_near_valid (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gclk        (near_valid_clk)
+  );
+
+  always_ff @(posedge near_valid_clk) begin
     if (rst) begin
       near_valid <= '0;
-      near <= '0;
-    end else if (boundary) begin
+    end else begin
       near_valid <= frame_near_valid;
-      near <= frame_near;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_near
+    logic near_clk;
+
+    s3d_clock_gate u_gate_near (
+      .clk         (clk),
+      .enable      (frame_enable),
+      .test_enable (scan_en),
+      .gclk        (near_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
+      if (rst) begin
+        near[16*slice +: 16] <= '0;
+      end else begin
+        near[16*slice +: 16] <= frame_near[16*slice +: 16];
+      end
     end
   end
 
@@ -53,7 +89,9 @@ module s3d_depth_tracker (
   end
 
   // DIFFERENCE TO TARGET
-  logic signed [15:0] smooth [8];  // s, eight fraction bits
+  /* verilator lint_off MULTIDRIVEN */
+  logic signed [15:0] smooth [8];  // s, eight fraction bits, a gate each
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [15:0] issue_smooth;
   logic signed [15:0] issue_target;
   logic signed [16:0] issue_diff;
@@ -139,16 +177,31 @@ module s3d_depth_tracker (
   logic [2:0] c_region;
   logic [8:0] c_smooth;        // bits 15 to 7 of s
 
+  for (genvar region = 0; region < 8; region++) begin : g_smooth
+    logic smooth_clk;
+
+    s3d_clock_gate u_gate_smooth (
+      .clk         (clk),
+      .enable      (rst | (b_valid & (b_region == 3'(region)))),
+      .test_enable (scan_en),
+      .gclk        (smooth_clk)
+    );
+
+    always_ff @(posedge smooth_clk) begin
+      if (rst) begin
+        smooth[region] <= '0;
+      end else begin
+        smooth[region] <= smooth_next;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int region = 0; region < 8; region++)
-        smooth[region] <= '0;
       c_valid <= 1'b0;
       c_region <= '0;
       c_smooth <= '0;
     end else begin
-      if (b_valid)
-        smooth[b_region] <= smooth_next;
       c_valid <= b_valid;
       c_region <= b_region;
       c_smooth <= smooth_next[15:7];
@@ -247,31 +300,89 @@ module s3d_depth_tracker (
     );
   end
 
+  // Each region has two gates, and the defaults load with region 7.
+  for (genvar region = 0; region < 8; region++) begin : g_region_out
+    logic region_enable;
+    logic offset_clk;
+    logic status_clk;
+
+    assign region_enable = rst | (f_valid & (f_region == 3'(region)));
+
+    s3d_clock_gate u_gate_offset (
+      .clk         (clk),
+      .enable      (region_enable),
+      .test_enable (scan_en),
+      .gclk        (offset_clk)
+    );
+
+    s3d_clock_gate u_gate_status (
+      .clk         (clk),
+      .enable      (region_enable),
+      .test_enable (scan_en),
+      .gclk        (status_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      if (rst) begin
+        offset_l[8*region +: 8] <= '0;
+        offset_r[8*region +: 8] <= '0;
+      end else begin
+        offset_l[8*region +: 8] <= left_offset;
+        offset_r[8*region +: 8] <= right_offset;
+      end
+    end
+
+    always_ff @(posedge status_clk) begin
+      if (rst) begin
+        status_depth[8*region +: 8] <= '0;
+        status_place[8*region +: 8] <= '0;
+      end else begin
+        status_depth[8*region +: 8] <= f_depth;
+        status_place[8*region +: 8] <= f_place;
+      end
+    end
+  end
+
+  logic default_enable;
+  logic default_left_clk;
+  logic default_right_clk;
+
+  assign default_enable = rst | (f_valid & (f_region == 3'd7));
+
+  s3d_clock_gate u_gate_default_left (
+    .clk         (clk),
+    .enable      (default_enable),
+    .test_enable (scan_en),
+    .gclk        (default_left_clk)
+  );
+
+  s3d_clock_gate u_gate_default_right (
+    .clk         (clk),
+    .enable      (default_enable),
+    .test_enable (scan_en),
+    .gclk        (default_right_clk)
+  );
+
+  always_ff @(posedge default_left_clk) begin
+    if (rst) begin
+      default_offset_l <= '0;
+    end else begin
+      default_offset_l <= {default_left[1], default_left[0]};
+    end
+  end
+
+  always_ff @(posedge default_right_clk) begin
+    if (rst) begin
+      default_offset_r <= '0;
+    end else begin
+      default_offset_r <= {default_right[1], default_right[0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      offset_l <= '0;
-      offset_r <= '0;
-      status_depth <= '0;
-      status_place <= '0;
-      default_offset_l <= '0;
-      default_offset_r <= '0;
       tracker_done <= 1'b0;
     end else begin
-      // A byte picked by f_region reaches a flattened netlist as a shift by
-      // a negative amount, which Verilator reads wrongly, so each region is
-      // written with a constant index.
-      for (int region = 0; region < 8; region++) begin
-        if (f_valid && f_region == 3'(region)) begin
-          offset_l[8*region +: 8] <= left_offset;
-          offset_r[8*region +: 8] <= right_offset;
-          status_depth[8*region +: 8] <= f_depth;
-          status_place[8*region +: 8] <= f_place;
-        end
-      end
-      if (f_valid && f_region == 3'd7) begin
-        default_offset_l <= {default_left[1], default_left[0]};
-        default_offset_r <= {default_right[1], default_right[0]};
-      end
       tracker_done <= f_valid && f_region == 3'd7;
     end
   end

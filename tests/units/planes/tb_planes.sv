@@ -92,6 +92,7 @@ module tb_planes;
   s3d_depth_tracker u_depth_tracker (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .boundary          (boundary),
     .frame_near_valid  (frame_near_valid),
     .frame_near        (frame_near),
