@@ -302,6 +302,7 @@ module peony_s3d #(
   ) u_disparity (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .boundary             (boundary),
     .pair_valid           (pair_valid),
     .cfg_height           (cfg_height),

@@ -4,6 +4,7 @@ module s3d_disparity #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         boundary,
   input  logic         pair_valid,
   input  logic [11:0]  cfg_height,
@@ -60,6 +61,7 @@ module s3d_disparity #(
   logic [11:0]       decide_line;
   logic [7:0]        decide_column;
   logic              decide_last;
+  logic              line_wrap;                   // last column of the line
   logic              decide_ready;
   logic              decide_done;
   logic              decide_searched;
@@ -164,27 +166,52 @@ module s3d_disparity #(
   end
 
   // DECISION STAGE
-  assign decide_last = (decide_line >= last_line) && (decide_column == 8'(LAST_COLUMN));
+  assign line_wrap = decide_column == 8'(LAST_COLUMN);
+  assign decide_last = (decide_line >= last_line) && line_wrap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_valid <= 1'b0;
-      decide_line <= 12'd0;
-      decide_column <= 8'd0;
     end else if (boundary) begin
       decide_valid <= 1'b1;
-      decide_line <= 12'd2;
+    end else if (step && decide_last) begin
+      decide_valid <= 1'b0;
+    end
+  end
+
+  // The column moves at every step and the line at the last column.
+  logic decide_column_clk;
+  logic decide_line_clk;
+
+  s3d_clock_gate u_gate_decide_column (
+    .clk         (clk),
+    .enable      (rst | boundary | step),
+    .test_enable (scan_en),
+    .gclk        (decide_column_clk)
+  );
+
+  s3d_clock_gate u_gate_decide_line (
+    .clk         (clk),
+    .enable      (rst | boundary | (step & line_wrap)),
+    .test_enable (scan_en),
+    .gclk        (decide_line_clk)
+  );
+
+  always_ff @(posedge decide_column_clk) begin
+    if (rst || boundary || line_wrap) begin
       decide_column <= 8'd0;
-    end else if (step) begin
-      if (decide_last) begin
-        decide_valid <= 1'b0;
-      end
-      if (decide_column == 8'(LAST_COLUMN)) begin
-        decide_column <= 8'd0;
-        decide_line <= decide_line + 12'd1;
-      end else begin
-        decide_column <= decide_column + 8'd1;
-      end
+    end else begin
+      decide_column <= decide_column + 8'd1;
+    end
+  end
+
+  always_ff @(posedge decide_line_clk) begin
+    if (rst) begin
+      decide_line <= 12'd0;
+    end else if (boundary) begin
+      decide_line <= 12'd2;
+    end else begin
+      decide_line <= decide_line + 12'd1;
     end
   end
 
@@ -193,6 +220,7 @@ module s3d_disparity #(
   ) u_steer (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .boundary         (boundary),
     .cfg_region_x0    (cfg_region_x0),
     .cfg_region_x1    (cfg_region_x1),

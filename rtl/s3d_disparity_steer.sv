@@ -4,6 +4,7 @@ module s3d_disparity_steer #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              boundary,
   input  logic [95:0]       cfg_region_x0,
   input  logic [95:0]       cfg_region_x1,
@@ -38,14 +39,18 @@ module s3d_disparity_steer #(
   logic [STAGES-1:0]  tag;
 
   // region state
-  logic signed [7:0]  base [8];
+  /* verilator lint_off MULTIDRIVEN */
+  logic signed [7:0]  base [8];                 // a gate each
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]         probe [8];
   logic signed [7:0]  window [8];               // window of the current line
   logic [7:0]         owned_now;                // owns a block on the current line
   logic [7:0]         owned_before;             // owned a block on the line before
 
   // line results by line parity
-  logic [7:0]         early_valid [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0]         early_valid [2];          // a gate each
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [7:0]  early_value [2][8];
   logic [TAILS-1:0]   tail_valid [2];
   logic [2:0]         tail_owner [2][TAILS];
@@ -55,6 +60,8 @@ module s3d_disparity_steer #(
 
   logic [2:0]         tail_index;
   logic               line_start;
+  logic               line_open;                // first decision of a line
+  logic               claim;                    // a region takes its window
   logic               first_line;
   logic               probe_line;
   logic               after_probe;
@@ -95,6 +102,7 @@ module s3d_disparity_steer #(
   end
 
   assign line_start = decide_column == 8'd0;
+  assign line_open = decide_start && line_start;
   assign first_line = decide_line == 12'd2;
   assign probe_line = decide_line[2:0] == 3'd7;
   assign after_probe = decide_line[2:0] == 3'd0;
@@ -252,26 +260,73 @@ module s3d_disparity_steer #(
   // A region's state moves only at its first block of a line. The probe
   // step follows the probe line's window at once, because the window is
   // kept for the rest of the line.
+  assign claim = tag[8] && searched && !owned_now_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int r = 0; r < 8; r++) begin
-        base[r] <= 8'(-HALF);
         probe[r] <= 4'd1;
       end
+    end else if (claim && probe_line) begin
+      probe[owner] <= (window_new == 8'(TOP)) ? 4'd1 : probe_q + 4'd1;
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_base
+    logic base_clk;
+
+    s3d_clock_gate u_gate_base (
+      .clk         (clk),
+      .enable      (rst | (claim & (owner == 3'(r)))),
+      .test_enable (scan_en),
+      .gclk        (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      if (rst) begin
+        base[r] <= 8'(-HALF);
+      end else begin
+        base[r] <= base_new;
+      end
+    end
+  end
+
+  // A claim in the cycle that opens a line sets its bit after the clear.
+  logic [7:0] owned_kept;
+  logic [7:0] owned_claim;
+  logic       owned_now_clk;
+  logic       owned_before_clk;
+
+  assign owned_kept = line_open ? 8'd0 : owned_now;
+  assign owned_claim = claim ? 8'(1) << owner : 8'd0;
+
+  s3d_clock_gate u_gate_owned_now (
+    .clk         (clk),
+    .enable      (rst | line_open | claim),
+    .test_enable (scan_en),
+    .gclk        (owned_now_clk)
+  );
+
+  s3d_clock_gate u_gate_owned_before (
+    .clk         (clk),
+    .enable      (rst | line_open),
+    .test_enable (scan_en),
+    .gclk        (owned_before_clk)
+  );
+
+  always_ff @(posedge owned_now_clk) begin
+    if (rst) begin
       owned_now <= '0;
+    end else begin
+      owned_now <= owned_kept | owned_claim;
+    end
+  end
+
+  always_ff @(posedge owned_before_clk) begin
+    if (rst || first_line) begin
       owned_before <= '0;
     end else begin
-      if (decide_start && line_start) begin
-        owned_before <= first_line ? 8'd0 : owned_now;
-        owned_now <= '0;
-      end
-      if (tag[8] && searched && !owned_now_q) begin
-        base[owner] <= base_new;
-        owned_now[owner] <= 1'b1;
-        if (probe_line) begin
-          probe[owner] <= (window_new == 8'(TOP)) ? 4'd1 : probe_q + 4'd1;
-        end
-      end
+      owned_before <= owned_now;
     end
   end
 
@@ -286,23 +341,47 @@ module s3d_disparity_steer #(
   // LINE RESULTS
   // A line's parity entries are cleared at its first decision, long after
   // the results of the line two before have all been folded in.
+  logic early_found;
+
+  assign early_found = result_valid && result_reliable && result_column < 8'(TAIL_FIRST);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      early_valid[0] <= '0;
-      early_valid[1] <= '0;
       tail_valid[0] <= '0;
       tail_valid[1] <= '0;
     end else begin
-      if (decide_start && line_start) begin
-        early_valid[decide_line[0]] <= '0;
+      if (line_open) begin
         tail_valid[decide_line[0]] <= '0;
       end
-      if (result_valid && result_column < 8'(TAIL_FIRST)) begin
-        if (result_reliable) begin
-          early_valid[result_parity][result_owner] <= 1'b1;
-        end
-      end else if (result_valid) begin
+      if (result_valid && result_column >= 8'(TAIL_FIRST)) begin
         tail_valid[result_parity][tail_index] <= result_reliable;
+      end
+    end
+  end
+
+  // A result in the cycle that clears its parity is kept.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_early_valid
+    logic       clear;
+    logic       found;
+    logic [7:0] kept;
+    logic       early_valid_clk;
+
+    assign clear = line_open && decide_line[0] == 1'(parity);
+    assign found = early_found && result_parity == 1'(parity);
+    assign kept = clear ? 8'd0 : early_valid[parity];
+
+    s3d_clock_gate u_gate_early_valid (
+      .clk         (clk),
+      .enable      (rst | clear | found),
+      .test_enable (scan_en),
+      .gclk        (early_valid_clk)
+    );
+
+    always_ff @(posedge early_valid_clk) begin
+      if (rst) begin
+        early_valid[parity] <= '0;
+      end else begin
+        early_valid[parity] <= kept | (found ? 8'(1) << result_owner : 8'd0);
       end
     end
   end
@@ -321,10 +400,20 @@ module s3d_disparity_steer #(
   end
 
   // FRAME RESULTS
-  always_ff @(posedge clk) begin
+  // The gate opens at the boundary too, which clears the bits.
+  logic frame_near_valid_clk;
+
+  s3d_clock_gate u_gate_frame_near_valid (
+    .clk         (clk),
+    .enable      (rst | boundary | (result_valid & result_reliable)),
+    .test_enable (scan_en),
+    .gclk        (frame_near_valid_clk)
+  );
+
+  always_ff @(posedge frame_near_valid_clk) begin
     if (rst || boundary) begin
       frame_near_valid <= '0;
-    end else if (result_valid && result_reliable) begin
+    end else begin
       frame_near_valid <= frame_near_valid | result_member;
     end
   end

@@ -93,12 +93,39 @@ module s3d_luma_lines (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gates open at the boundary too, which clears the counters.
+  logic written_enable;
+  logic written_line_clk;
+  logic written_words_clk;
+
+  assign written_enable = rst | boundary | write_now;
+
+  s3d_clock_gate u_gate_written_line (
+    .clk         (clk),
+    .enable      (written_enable),
+    .test_enable (scan_en),
+    .gclk        (written_line_clk)
+  );
+
+  s3d_clock_gate u_gate_written_words (
+    .clk         (clk),
+    .enable      (written_enable),
+    .test_enable (scan_en),
+    .gclk        (written_words_clk)
+  );
+
+  always_ff @(posedge written_line_clk) begin
     if (rst || boundary) begin
       line_written_line <= 12'd0;
-      line_written_words <= 9'd0;
-    end else if (write_now) begin
+    end else begin
       line_written_line <= write_line;
+    end
+  end
+
+  always_ff @(posedge written_words_clk) begin
+    if (rst || boundary) begin
+      line_written_words <= 9'd0;
+    end else begin
       line_written_words <= {1'b0, write_addr} + 9'd1;
     end
   end

@@ -72,6 +72,7 @@ module tb_estimator;
   ) u_disparity (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (1'b0),
     .boundary             (boundary),
     .pair_valid           (pair_valid),
     .cfg_height           (cfg_height),
