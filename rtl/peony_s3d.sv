@@ -227,6 +227,7 @@ module peony_s3d #(
   s3d_video_in u_video_in (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .vin_l_valid       (vin_l_valid),
     .vin_l_ready       (vin_l_ready_raw),
     .vin_l_data        (vin_l_data),

@@ -2,6 +2,7 @@
 module s3d_video_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // LEFT EYE PORT
   input  logic        vin_l_valid,
@@ -217,32 +218,67 @@ module s3d_video_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       x <= '0;
-      y <= '0;
-      lines_left <= '0;
       x_first <= 1'b1;
       x_last <= 1'b0;
-      y_first <= 1'b1;
-      y_last <= 1'b0;
     end else if (state == WAIT_READER) begin
       x <= '0;
-      y <= '0;
-      lines_left <= cfg_height - 12'd1;
       x_first <= 1'b1;
       x_last <= 1'b0;
-      y_first <= 1'b1;
-      y_last <= (cfg_height == 12'd1);
     end else if (take) begin
       x_first <= x_last;
       x_last <= (x == 12'(WIDTH - 2));
       if (x_last) begin
         x <= '0;
-        y <= y + 12'd1;
-        lines_left <= lines_left - 12'd1;
-        y_first <= 1'b0;
-        y_last <= (lines_left == 12'd1);
       end else begin
         x <= x + 12'd1;
       end
+    end
+  end
+
+  // The line counters move once a line, behind two gates.
+  logic line_enable;
+  logic line_clk;
+  logic lines_left_clk;
+
+  assign line_enable = rst | (state == WAIT_READER) | (take & x_last);
+
+  s3d_clock_gate u_gate_line (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  s3d_clock_gate u_gate_lines_left (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gclk        (lines_left_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (rst) begin
+      y <= '0;
+      y_first <= 1'b1;
+      y_last <= 1'b0;
+    end else if (state == WAIT_READER) begin
+      y <= '0;
+      y_first <= 1'b1;
+      y_last <= (cfg_height == 12'd1);
+    end else begin
+      y <= y + 12'd1;
+      y_first <= 1'b0;
+      y_last <= (lines_left == 12'd1);
+    end
+  end
+
+  always_ff @(posedge lines_left_clk) begin
+    if (rst) begin
+      lines_left <= '0;
+    end else if (state == WAIT_READER) begin
+      lines_left <= cfg_height - 12'd1;
+    end else begin
+      lines_left <= lines_left - 12'd1;
     end
   end
 
@@ -298,25 +334,45 @@ module s3d_video_in (
                   | (oldest[1][30] != oldest[0][30])
                   | (oldest[1][31] != head_sof);
 
+  logic sync_errors_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sync_hit <= 1'b0;
-      sync_errors <= '0;
     end else begin
       sync_hit <= take & mismatch;
-      if (sync_clear) begin
-        sync_errors <= '0;
-      end else if (sync_hit & (sync_errors != 8'hff)) begin
-        sync_errors <= sync_errors + 8'd1;
-      end
+    end
+  end
+
+  s3d_clock_gate u_gate_sync_errors (
+    .clk         (clk),
+    .enable      (rst | sync_clear | (sync_hit & (sync_errors != 8'hff))),
+    .test_enable (scan_en),
+    .gclk        (sync_errors_clk)
+  );
+
+  always_ff @(posedge sync_errors_clk) begin
+    if (rst || sync_clear) begin
+      sync_errors <= '0;
+    end else begin
+      sync_errors <= sync_errors + 8'd1;
     end
   end
 
   // FRAME COUNT
-  always_ff @(posedge clk) begin
+  logic frame_count_clk;
+
+  s3d_clock_gate u_gate_frame_count (
+    .clk         (clk),
+    .enable      (rst | found),
+    .test_enable (scan_en),
+    .gclk        (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk) begin
     if (rst) begin
       frame_count <= '0;
-    end else if (found) begin
+    end else begin
       frame_count <= frame_count + 8'd1;
     end
   end

@@ -8,15 +8,19 @@ THREADS ?= 4
 UNITS := s3d_video_in s3d_blend s3d_pack
 BENCHES := tb_blend tb_video_path
 
+# The input's clock gates take the kit's gate model.
+KIT = $(if $(FLOW_HOME),$(FLOW_HOME)/platforms/asap7,$(error FLOW_HOME must point at the flow scripts))
+GATE_FILES = $(RTL)/s3d_clock_gate.sv $(firstword $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v))
+
 tb_blend_FILES := $(RTL)/s3d_blend.sv
-tb_video_path_FILES := $(RTL)/s3d_video_in.sv $(RTL)/s3d_blend.sv $(RTL)/s3d_pack.sv
+tb_video_path_FILES = $(RTL)/s3d_video_in.sv $(RTL)/s3d_blend.sv $(RTL)/s3d_pack.sv $(GATE_FILES)
 
 .PHONY: all lint lint-top elaborate $(BENCHES)
 
 all: lint $(BENCHES)
 
 lint:
-	for unit in $(UNITS); do $(VERILATOR) --lint-only -Wall --top-module $$unit $(RTL)/$$unit.sv || exit 1; done
+	for unit in $(UNITS); do $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $$unit $(HERE)/../lint.vlt $(RTL)/$$unit.sv $(GATE_FILES) || exit 1; done
 
 # A bench passes only when it exits cleanly and prints its PASS line.
 $(BENCHES):
@@ -27,7 +31,6 @@ $(BENCHES):
 # WHOLE DESIGN
 # The sources that design.json lists, with the kit's cell models for the
 # simulator's lint and the kit's Liberty as black boxes for elaboration.
-KIT = $(if $(FLOW_HOME),$(FLOW_HOME)/platforms/asap7,$(error FLOW_HOME must point at the flow scripts))
 CELL_MODELS = $(foreach group,SEQ INVBUF AO SIMPLE,$(firstword $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)))
 CELL_LIBS = $(foreach group,SEQ INVBUF AO SIMPLE,$(firstword $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_*.lib*)))
 MACRO_LIBS = $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib

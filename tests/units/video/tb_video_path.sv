@@ -61,6 +61,7 @@ module tb_video_path;
   s3d_video_in u_video_in (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .vin_l_valid       (port_valid[0]),
     .vin_l_ready       (vin_l_ready),
     .vin_l_data        (port_entry[0][29:0]),
