@@ -163,6 +163,7 @@ module peony_s3d #(
   s3d_config u_config (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .write_req         (write_req),
     .write_address     (write_address),
     .write_data        (write_data),
@@ -226,6 +227,7 @@ module peony_s3d #(
   s3d_video_in u_video_in (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .vin_l_valid       (vin_l_valid),
     .vin_l_ready       (vin_l_ready_raw),
     .vin_l_data        (vin_l_data),
@@ -301,6 +303,7 @@ module peony_s3d #(
   ) u_disparity (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .boundary             (boundary),
     .pair_valid           (pair_valid),
     .cfg_height           (cfg_height),
@@ -334,6 +337,7 @@ module peony_s3d #(
   s3d_depth_tracker u_depth_tracker (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .boundary          (boundary),
     .frame_near_valid  (frame_near_valid),
     .frame_near        (frame_near),
