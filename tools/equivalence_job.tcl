@@ -12,20 +12,30 @@ if {[lindex $argv 0] eq "libraries"} {
 # the pulse guards are off, so glitches and crossings are left to the
 # crossing checks. An x that the RTL reads past an array's end may take any
 # value.
+# Two netlists of one synthesis script pair their registers by name, so
+# they need no hints and no reference.
+set netlists [expr {[lindex $argv 0] eq "netlists"}]
 puts "input_paths:"
-puts "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+if {$netlists} {
+  puts "  - 'in/previous.v'"
+  puts "  - 'in/netlist.v'"
+} else {
+  puts "  - \['in/reference.v', 'in/reference.v.boxes'\]"
+  puts "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+}
 puts "verilog_design1_top: $::env(DESIGN_TOP)"
 puts "verilog_design2_top: $::env(DESIGN_TOP)"
 puts "liberty_files: \[[join $liberty_files {, }]\]"
 puts "mode: replace"
 puts "golden_x: dont_care"
-puts "coarse_cells: true"
+puts "coarse_cells: [expr {$netlists ? false : true}]"
 puts "clock: \[pclk, ring_clk, scan_clk\]"
 puts "control_rule: off"
 puts "constants: {scan_en: 0}"
 # The inferred clock gates are compared as the enables that they replace.
-puts "hints: \['in/stages'\]"
+if {!$netlists} {
+  puts "hints: \['in/stages'\]"
+}
 puts "clock_gates: as_enables"
 puts "threads: $::env(THREADS)"
 puts "budget_wall_s: 1800"
