@@ -5,3 +5,4 @@ include flow/flow.mk
 include flow/views.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/power.mk
