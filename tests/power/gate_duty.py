@@ -34,7 +34,7 @@ def register_name(instance):
 def gate_banks(netlist):
     by_net = collections.defaultdict(list)
     for name, instance in netlist.instances.items():
-        clock = instance["pins"].get("CLK")
+        clock = instance["pins"].get("CLK", instance["pins"].get("clk"))
         if clock is not None:
             by_net[clock.strip()].append(name)
     banks = {}
@@ -111,8 +111,11 @@ def main():
         for gate, bank in sorted(banks.items()):
             row = duty[gate]
             cycles, idle_cycles = int(row["cycles"]), int(row["idle_cycles"])
+            # The shift clock gates see no edge in a functional run.
             if cycles == 0:
-                raise CannotRun("gate %s saw no clock edge" % gate)
+                rows.append({"gate": gate, "cell": bank["cell"], "bits": bank["bits"], "macros": bank["macros"],
+                             "registers": bank["registers"], "pays": "no clock in this run"})
+                continue
             workload = int(row["enabled"]) / cycles
             idle = int(row["idle_enabled"]) / idle_cycles if idle_cycles else float("nan")
             weighted = WORKLOAD_SHARE * workload + IDLE_SHARE * idle
@@ -128,16 +131,21 @@ def main():
                 result.update({"saving_uw": "%.2f" % saving, "cost_uw": "%.2f" % cost,
                                "pays": "macro" if bank["macros"] else "yes" if saving > cost else "no"})
             rows.append(result)
-        columns = list(rows[0])
+        columns = ["gate", "cell", "bits", "macros", "layout_gates", "workload_duty", "idle_duty", "weighted_duty"]
+        columns += ["saving_uw", "cost_uw", "pays"] if figures else ["pays"]
+        columns.append("registers")
         with open(arguments.out, "w") as file:
-            writer = csv.DictWriter(file, columns, delimiter="\t", lineterminator="\n")
+            writer = csv.DictWriter(file, columns, delimiter="\t", lineterminator="\n", restval="")
             writer.writeheader()
             writer.writerows(rows)
     except CannotRun as error:
         print("%s: cannot run, %s FAIL" % (NAME, error))
         return 2
 
-    gated = [row for row in rows if row["bits"]]
+    unclocked = [row["gate"] for row in rows if row.get("pays") == "no clock in this run"]
+    if unclocked:
+        print("%s: %d gates saw no clock edge in this run: %s" % (NAME, len(unclocked), " ".join(unclocked)))
+    gated = [row for row in rows if row["bits"] and row["gate"] not in unclocked]
     print("%s: %d gates over %d bits and %d macros, table %s" % (NAME, len(rows), sum(row["bits"] for row in rows),
                                                                sum(row["macros"] for row in rows), arguments.out))
     if figures:

@@ -64,8 +64,9 @@ def write_binds(work, gates):
     return path
 
 
-# Only the design goes into a trace. The power tool reads a pin's activity
-# from the cell's own port, so the cell models are traced too.
+# The power tool reads a pin's activity from the cell's own port, so the
+# cell models are traced with the design. The bench stays traced too, since
+# Verilator drops the trace of every instance below a module that is not.
 def write_trace_config(work, traced, sources):
     path = os.path.join(work, "trace.vlt")
     with open(path, "w") as file:
@@ -85,6 +86,7 @@ def build(arguments, work, sources, traced):
         raise CannotRun("no clock gate module in the sources")
     binds = write_binds(work, gates)
     files = sources + monitors + [binds, bench]
+    traced = traced + [bench]
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(arguments.threads), "--timing",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
                "--x-initial", "unique", "--x-assign", "unique", "--prefix", "Vbench", "--top-module", "peony_s3d_tb",

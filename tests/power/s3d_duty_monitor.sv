@@ -1,4 +1,5 @@
 // Counts the clock edges at which a clock gate's enable is high.
+`timescale 1ns/1ps
 module s3d_duty_monitor (
   input logic clock,
   input logic enable

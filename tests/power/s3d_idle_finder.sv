@@ -1,4 +1,5 @@
 // Reports the intervals with both video inputs and the DMA port idle.
+`timescale 1ns/1ps
 module s3d_idle_finder (
   input logic pclk,
   input logic prst_n,

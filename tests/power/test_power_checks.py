@@ -34,7 +34,7 @@ class GateDuty(unittest.TestCase):
         self.assertIn("2 gates over 3 bits", output)
         with open(os.path.join(WORK, "gates.tsv")) as file:
             rows = file.read().splitlines()
-        self.assertIn("clockgate$_1\tICGx2_ASAP7_75t_R\t2\t0\t\t0.9000\t0.0000\t0.4860\tu_unit.count(2)\t0.89\t6.70\tno", rows)
+        self.assertIn("clockgate$_1\tICGx2_ASAP7_75t_R\t2\t0\t\t0.9000\t0.0000\t0.4860\t0.89\t6.70\tno\tu_unit.count(2)", rows)
 
     def test_gate_without_monitor_row_fails(self):
         status, output = self.gate_duty("power_duty_missing_gate.tsv")
