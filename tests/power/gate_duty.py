@@ -151,9 +151,10 @@ def main():
     if figures:
         gated = [row for row in gated if row["pays"] != "macro"]
         paying = [row for row in gated if row["pays"] == "yes"]
-        print("%s: %d of %d register gates pay (%d bits), %d do not (%d bits)"
+        print("%s: %d of %d register gates pay (%d bits), %d do not (%d bits); weighted saving %.2f mW, cost %.2f mW"
               % (NAME, len(paying), len(gated), sum(row["bits"] for row in paying), len(gated) - len(paying),
-                 sum(row["bits"] for row in gated) - sum(row["bits"] for row in paying)))
+                 sum(row["bits"] for row in gated) - sum(row["bits"] for row in paying),
+                 sum(float(row["saving_uw"]) for row in gated) / 1e3, sum(float(row["cost_uw"]) for row in gated) / 1e3))
     print("%s: PASS" % NAME)
     return 0
 

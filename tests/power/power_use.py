@@ -58,7 +58,7 @@ def breakdown(rows, macro_mw):
 # clock net, which the gate's output net gives per sink. A gate costs its
 # own internal and leakage power with the output stopped, and one sink on
 # the tree.
-def gate_figures(rows, sequential):
+def gate_figures(rows, sequential, pin_share=None):
     power = {row["instance"]: row for row in rows}
     clock_density = max(float(row["clock_density"]) for row in sequential)
     gates = {row["output_net"]: row for row in sequential if row["cell"].startswith("ICG")}
@@ -74,9 +74,12 @@ def gate_figures(rows, sequential):
             clocked_sinks += sinks[net] * duty
         if duty == 0.0 and float(gate["clock_density"]) > 0.5 * clock_density:
             closed_gate_power.append(float(power[gate["instance"]]["internal_w"]) + float(power[gate["instance"]]["leakage_w"]))
-    if not clocked_sinks:
+    # Every gate is closed in the idle window, so its sink share is the
+    # workload's: a wire and pin charged once a cycle cost the same there.
+    if clocked_sinks:
+        pin_share = switched / clocked_sinks
+    elif pin_share is None:
         raise CannotRun("no clock gate was open in the window")
-    pin_share = switched / clocked_sinks
 
     # Flops that held their value, clocked every cycle against stopped
     flops = [row for row in sequential if not row["cell"].startswith("ICG")]
@@ -94,11 +97,17 @@ def gate_figures(rows, sequential):
     weight = sum(len(stopped[cell]) for cell in cells)
     clock_internal = sum(len(stopped[cell]) * (sum(held[cell]) / len(held[cell]) - sum(stopped[cell]) / len(stopped[cell]))
                          for cell in cells) / weight
+    # Tree buffers per sink on a running clock, gates included
+    tree = sum(float(row["total_w"]) for row in rows
+               if kind(row["instance"], row["cell"]) == "clock network" and not row["cell"].startswith("ICG"))
+    tree_sinks = sum(1 for row in sequential if float(row["clock_density"]) > 0.99 * clock_density
+                     and (row["cell"].startswith("ICG") or row["clock_net"] not in gates))
     if not closed_gate_power:
         raise CannotRun("no clock gate was closed over the whole window")
     gate_cost = sum(closed_gate_power) / len(closed_gate_power) + pin_share
     return {"pin_share_uw": 1e6 * pin_share, "clock_internal_uw": 1e6 * clock_internal,
             "bit_saving_uw": 1e6 * (pin_share + clock_internal), "gate_cost_uw": 1e6 * gate_cost,
+            "tree_per_sink_uw": 1e6 * tree / max(tree_sinks, 1), "tree_sinks": tree_sinks,
             "gates_closed": len(closed_gate_power), "gates": len(gates),
             "flops_held": sum(len(held[cell]) for cell in cells), "flops_stopped": weight}
 
@@ -129,7 +138,8 @@ def main():
         windows["average in use"] = collections.Counter({group: WORKLOAD_SHARE * windows["workload"][group]
                                                          + IDLE_SHARE * windows["idle"][group] for group in GROUPS + ("all",)})
         workload_gates = gate_figures(workload_rows, read_table(arguments.workload_sequential, "output_density"))
-        idle_gates = gate_figures(idle_rows, read_table(arguments.idle_sequential, "output_density"))
+        idle_gates = gate_figures(idle_rows, read_table(arguments.idle_sequential, "output_density"),
+                                  workload_gates["pin_share_uw"] / 1e6)
     except CannotRun as error:
         print("%s: cannot run, %s FAIL" % (NAME, error))
         return 2
@@ -141,7 +151,8 @@ def main():
     print()
     print("%-34s %9s %9s" % ("per gate and per gated bit (uW)", "workload", "idle"))
     for key, label in (("gate_cost_uw", "gate or copy, output stopped"), ("clock_internal_uw", "flop clock pin, internal"),
-                       ("pin_share_uw", "flop share of the gated net"), ("bit_saving_uw", "saving per gated bit at zero duty")):
+                       ("pin_share_uw", "flop share of the gated net"), ("bit_saving_uw", "saving per gated bit at zero duty"),
+                       ("tree_per_sink_uw", "clock tree buffers per sink")):
         print("%-34s %9.2f %9.2f" % (label, workload_gates[key], idle_gates[key]))
     print("%-34s %9.1f %9.1f" % ("break-even bits at zero duty", workload_gates["gate_cost_uw"] / workload_gates["bit_saving_uw"],
                                  idle_gates["gate_cost_uw"] / idle_gates["bit_saving_uw"]))
