@@ -5,7 +5,7 @@
 # 100,000 to 104,000 of the workload (frame 2) and cycles 198,500 to
 # 200,300, after the last frame, with both video inputs and the DMA port
 # idle while the status registers are read.
-POWER_DIR := build/power
+POWER_DIR ?= build/power
 POWER_CASE ?= workload
 POWER_WORKLOAD_WINDOW ?= 90900.255:94536.255
 POWER_IDLE_WINDOW ?= 180436.755:182072.955
