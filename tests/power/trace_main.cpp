@@ -1,6 +1,3 @@
-// Runs the bench and writes one VCD for each window given as
-// +trace_window=PATH@START_NS:END_NS, so that the trace holds only that
-// window and stays small.
 #include <cstdio>
 #include <cstring>
 #include <memory>
@@ -25,6 +22,8 @@ int main(int argc, char** argv) {
   context->traceEverOn(true);
 
   // WINDOWS
+  // One VCD for each +trace_window=PATH@START_NS:END_NS, so that a trace
+  // holds only its window and stays small.
   std::vector<Window> windows;
   for (int index = 1; index < argc; index++) {
     const char* prefix = "+trace_window=";
