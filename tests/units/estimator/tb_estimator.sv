@@ -149,13 +149,13 @@ module tb_estimator;
           return;
         end
         repeat (int'(record[23:16])) @(posedge clk);
-        pair_valid <= 1'b1;
-        pair_l <= {record[15:8], 22'd0};
-        pair_r <= {record[7:0], 22'd0};
-        pair_x <= 12'(x);
-        pair_y <= 12'(y);
+        pair_valid <= #0.1 1'b1;
+        pair_l <= #0.1 {record[15:8], 22'd0};
+        pair_r <= #0.1 {record[7:0], 22'd0};
+        pair_x <= #0.1 12'(x);
+        pair_y <= #0.1 12'(y);
         @(posedge clk);
-        pair_valid <= 1'b0;
+        pair_valid <= #0.1 1'b0;
       end
     end
     last_cycle = cycle;
@@ -200,7 +200,7 @@ module tb_estimator;
     end
 
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst <= #0.1 1'b0;
     repeat (4) @(posedge clk);
     if (!est_done) begin
       $display("ERROR est_done low after reset");
@@ -216,17 +216,17 @@ module tb_estimator;
       end
 
       // boundary, new configuration from the next cycle
-      boundary <= 1'b1;
+      boundary <= #0.1 1'b1;
       @(posedge clk);
-      boundary <= 1'b0;
-      cfg_height <= 12'(height);
-      cfg_threshold <= 14'(threshold);
-      cfg_margin <= 14'(margin);
-      cfg_region_en <= 8'(enable);
-      cfg_region_x0 <= x0;
-      cfg_region_x1 <= x1;
-      cfg_region_y0 <= y0;
-      cfg_region_y1 <= y1;
+      boundary <= #0.1 1'b0;
+      cfg_height <= #0.1 12'(height);
+      cfg_threshold <= #0.1 14'(threshold);
+      cfg_margin <= #0.1 14'(margin);
+      cfg_region_en <= #0.1 8'(enable);
+      cfg_region_x0 <= #0.1 x0;
+      cfg_region_x1 <= #0.1 x1;
+      cfg_region_y0 <= #0.1 y0;
+      cfg_region_y1 <= #0.1 y1;
       repeat (wait_cycles + 1) @(posedge clk);
 
       $display("FRAME %0d", frame_index);
