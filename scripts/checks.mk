@@ -98,6 +98,24 @@ check-vt:
 check-hold-buffers:
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
 
+# Each hold buffer by the path that needs it, from one trace per scene;
+# make -j runs the scenes side by side.
+HOLD_PATHS_DIR := $(SCRIPT_CHECK_DIR)/hold_paths/$(CHECK_STAGE)
+HOLD_SCENES := $(foreach mode,$(CHECK_MODES),$(mode)_slow $(mode)_fast)
+
+.PHONY: hold-buffer-paths
+hold-buffer-paths: $(foreach scene,$(HOLD_SCENES),$(HOLD_PATHS_DIR)/$(scene).tsv)
+	python3 scripts/hold_buffer_paths.py --def $(CHECK_DEF) --out $(HOLD_PATHS_DIR)/buffers.tsv \
+	  $(foreach scene,$(HOLD_SCENES),--scene $(scene)=$(HOLD_PATHS_DIR)/$(scene).tsv)
+
+$(HOLD_PATHS_DIR)/%.tsv: $(MENDED_LIBERTY) FORCE
+	@mkdir -p $(@D)
+	@corner=$(if $(filter %_slow,$*),ss,ff); \
+	export CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_SCENE=$* HOLD_PATHS_OUT=$@ \
+	  CHECK_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CHECK_WORK=$(@D) \
+	  CHECK_PARASITICS=$(if $(filter %_slow,$*),$(call check_parasitics,ss),$(call check_parasitics,ff)); \
+	$(call openroad_check,scripts/hold_buffer_paths.tcl,$(@D)/$*.log,hold_buffer_paths_$*)
+
 # SHIFT CLOCKS
 # Both corners run, even where the first one fails.
 check-stagger: $(MENDED_LIBERTY)

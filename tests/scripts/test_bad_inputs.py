@@ -109,6 +109,41 @@ class ShiftClockChecks(unittest.TestCase):
         self.assertIn("cannot run", result_line(output, "check_stagger_ss"))
 
 
+class HoldBufferPaths(unittest.TestCase):
+
+    settings = {"CHECK_NETLIST": os.path.join(CASES, "hold_paths_case.v"), "CHECK_TOP": "hold_paths_case",
+                "CHECK_PARASITICS": "none", "CHECK_SDC": os.path.join(CASES, "hold_paths_case.sdc"), "CHECK_DEF": "",
+                "CHECK_CORNER": "ff", "CHECK_SCENE": "func_fast"}
+
+    def trace(self, netlist):
+        os.makedirs(WORK, exist_ok=True)
+        trace = os.path.join(WORK, "hold_paths_func_fast.tsv")
+        status, output = openroad("hold_buffer_paths.tcl", **dict(self.settings, CHECK_NETLIST=netlist, HOLD_PATHS_OUT=trace))
+        self.assertEqual(status, 0, output)
+        return run([sys.executable, "scripts/hold_buffer_paths.py", "--def", os.path.join(CASES, "cells_hold_heavy.def"),
+                    "--scene", "func_fast=%s" % trace])
+
+    def test_case_buffers_are_classified(self):
+        status, output = self.trace(self.settings["CHECK_NETLIST"])
+        self.assertEqual(status, 0, output)
+        self.assertRegex(output, r"scan_link +ungated_flop +other leaf +func_fast +1 ")
+        self.assertRegex(output, r"functional +gated_flop +other leaf +func_fast +1 ")
+        self.assertIn("hold_buffer_paths: 2 hold buffers", output)
+
+    def test_buffer_without_end_cannot_run(self):
+        with open(self.settings["CHECK_NETLIST"]) as file:
+            text = file.read()
+        self.assertIn(".D(data_delay)", text)
+        netlist = os.path.join(WORK, "hold_paths_dangling.v")
+        os.makedirs(WORK, exist_ok=True)
+        with open(netlist, "w") as file:
+            file.write(text.replace(".D(data_delay)", ".D(data_in)"))
+        status, output = self.trace(netlist)
+        self.assertEqual(status, 2, output)
+        self.assertIn("hold2 drives no timing end", output)
+        self.assertTrue(result_line(output, "hold_buffer_paths").endswith(" FAIL"), output)
+
+
 class ShiftDropCheck(unittest.TestCase):
 
     def test_weak_grid_fails(self):
