@@ -42,11 +42,13 @@ def classify(scenes):
         for row in rows:
             buffer = row["buffer"]
             scene_names.add(buffer)
+            entry = buffers.setdefault(buffer, {"master": row["master"], "area": float(row["area"]), "ends": set()})
+            if row["end_kind"] == "blocked":
+                continue
             if row["end_kind"] == "none":
                 raise Unreadable("%s drives no timing end" % buffer)
             if row["end_kind"] not in END_KINDS:
                 raise Unreadable("%s reaches %s, an end of unknown kind" % (buffer, row["end"]))
-            entry = buffers.setdefault(buffer, {"master": row["master"], "area": float(row["area"]), "ends": set()})
             entry["ends"].add(row["end"])
             if row["slack"] == "-":
                 continue

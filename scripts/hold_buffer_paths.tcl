@@ -117,6 +117,11 @@ proc end_kind {type name} {
   if {[$master isSequential]} {
     return functional
   }
+  # Logic reported as an end is where a constant of the mode stops the
+  # fanout.
+  if {[$master getType] eq "CORE"} {
+    return blocked
+  }
   return unknown
 }
 
