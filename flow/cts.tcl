@@ -123,6 +123,10 @@ detailed_placement
 load_modes
 estimate_parasitics -placement
 
+# CHAIN ORDER
+source flow/chain_order.tcl
+estimate_parasitics -placement
+
 # REPAIR
 repair_design
 run_hook repair_design
@@ -144,6 +148,9 @@ foreach scene {func_slow shift_fast} {
   report_checks -scenes $scene -path_delay max -group_path_count 3 -digits 1 > $reports/paths_${scene}_setup.txt
   report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 1 > $reports/paths_${scene}_hold.txt
 }
+
+set lengths [write_chain_description $block $reports/$::env(DESIGN_TOP).chains.json]
+puts "scan chains: lengths [join $lengths { }]"
 
 # SAVE
 write_db $reports/$::env(DESIGN_TOP).odb

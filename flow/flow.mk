@@ -109,7 +109,8 @@ $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
 MODE_SDC := $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))
 CTS_DIR := $(FLOW_DIR)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN_TOP).odb
-CTS_INPUTS := $(SCAN_DB) $(MODE_SDC) flow/setup.tcl flow/cts.tcl flow/clock_trees.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+CTS_INPUTS := $(SCAN_DB) $(MODE_SDC) flow/setup.tcl flow/cts.tcl flow/clock_trees.tcl flow/chain_order.tcl \
+  flow/chain_description.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 cts: $(CTS_DB)
 
@@ -121,7 +122,7 @@ $(CTS_DB): private export FLOW_SDC := constraints/func.sdc
 $(CTS_DB): private export STAGE_DIR := $(CTS_DIR)
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
-	@grep -h "^clock trees" $(CTS_DIR)/cts.log
+	@grep -h "^clock trees\|^chain order" $(CTS_DIR)/cts.log
 	@cat $(CTS_DIR)/scenes.txt
 
 # GLOBAL ROUTE
