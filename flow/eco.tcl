@@ -45,7 +45,14 @@ global_route -start_incremental
 repair_design
 run_hook repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+# As at global routing, hold repair runs only where an end misses the
+# margin.
+set hold_margin 5.0
+set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] { scene_slack [get_name $scene] min }]]
+puts "hold repair: worst hold slack $worst_hold ps before it"
+if {$worst_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 run_hook repair_timing
 
 set locked {}

@@ -24,12 +24,20 @@ report_scenes $reports/scenes_routed.txt
 
 # REPAIR
 # Routed wires can cost a little slack; what they break is repaired with
-# the routes kept up to date.
+# the routes kept up to date. Hold repair runs only where an end misses
+# the tree stage's margin, because it also pads every end that meets the
+# margin narrowly: in release 1.0 (run r16) that padding here and in the
+# ECO stage added 2,896 buffers to the tree stage's 4,513.
 global_route -start_incremental
 repair_design
 run_hook repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+set hold_margin 5.0
+set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] { scene_slack [get_name $scene] min }]]
+puts "hold repair: worst hold slack $worst_hold ps before it"
+if {$worst_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 run_hook repair_timing
 detailed_placement
 global_route -end_incremental
