@@ -39,12 +39,13 @@ foreach edit [lsort [glob -nocomplain flow/eco/*.tcl]] {
 
 # REPAIR
 # Fill comes out so that repair has room, and cells that stay are locked,
-# so that legalisation moves only new and resized ones.
+# so that legalisation moves only new and resized ones. Setup repair aims
+# for 20 ps, the setup target of release 1.1 at SS in func and capture.
 remove_fillers
 global_route -start_incremental
 repair_design
 run_hook repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 # As at global routing, hold repair runs only where an end misses the
 # margin.
 set hold_margin 5.0
