@@ -275,3 +275,15 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r16_release_1_0.rst
+   * - r18
+     - 757ec84 to 1bec7eb (RTL of d820cda)
+     - final, sign-off slack
+     - 48
+     - 85,943 (+14 macros)
+     - 14,679
+     - +21.0 (flow)
+     - 0
+     - +5.9 (FF, flow)
+     - 91 edges over adjusted capacity, none full
+     - 0
+     - r18_chain_order.rst
