@@ -1,5 +1,5 @@
 r18: scan chains in the order of the clock trees, and hold repair only where an end misses
-=========================================================================================
+==========================================================================================
 
 Release 1.0 (r16) carries 7,409 hold buffers, 4.04% of cell area, against
 1.46% before the clock gates. Release 1.1 asks for at most 2.5%, with hold
