@@ -275,7 +275,7 @@ A dash means the stage did not produce the figure.
      - -
      - 0
      - r16_release_1_0.rst
-   * - r18
+   * - r19
      - 757ec84 to 1bec7eb (RTL of d820cda)
      - final, sign-off slack
      - 48
@@ -286,4 +286,4 @@ A dash means the stage did not produce the figure.
      - +5.9 (FF, flow)
      - 91 edges over adjusted capacity, none full
      - 0
-     - r18_chain_order.rst
+     - r19_chain_order.rst

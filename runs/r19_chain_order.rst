@@ -1,10 +1,10 @@
-r18: scan chains in the order of the clock trees, and hold repair only where an end misses
+r19: scan chains in the order of the clock trees, and hold repair only where an end misses
 ==========================================================================================
 
 Release 1.0 (r16) carries 7,409 hold buffers, 4.04% of cell area, against
 1.46% before the clock gates. Release 1.1 asks for at most 2.5%, with hold
 at least +5 ps at FF in every mode and setup at least +20 ps at SS in func
-and capture. r18 is the 1.0 RTL and synthesis with three changes to the
+and capture. r19 is the 1.0 RTL and synthesis with three changes to the
 layout flow, run one after the other from r16's scan stage.
 
 Where the buffers were
@@ -74,7 +74,7 @@ leaf in 20,799 links, half of them towards a later clock.
 Changes
 -------
 
-- r18a: after the trees are built and balanced, and before hold repair,
+- r19a: after the trees are built and balanced, and before hold repair,
   flow/chain_order.tcl stitches each chain again. The chain keeps its
   flops, group, length, ports and first and last flop (so the rules on the
   ends still hold). The flops between go branch by branch below each tree
@@ -84,9 +84,9 @@ Changes
   one. A scratch run that sorted leaves by arrival alone, in windows of 12
   leaves along the old path, left 3,345 buffers at the tree stage against
   3,232 in tree order.
-- r18b: global routing and the ECO stage run hold repair only when an end
+- r19b: global routing and the ECO stage run hold repair only when an end
   misses the 5 ps margin, so they no longer pad ends that meet it.
-- r18c: the ECO stage's setup repair aims for 20 ps. r18a had lost setup
+- r19c: the ECO stage's setup repair aims for 20 ps. r19a had lost setup
   (below) on a blend path whose launching flop is clocked 67 ps after the
   capturing one, and the flow had never asked for more than 0 ps.
 
@@ -101,9 +101,9 @@ scene). Cells and cell area leave out taps, fill and macros.
 
    * - figure
      - r16
-     - r18a
-     - r18b
-     - r18c
+     - r19a
+     - r19b
+     - r19c
    * - hold buffers after the tree stage
      - 4,513
      - 3,232
@@ -150,7 +150,7 @@ scene). Cells and cell area leave out taps, fill and macros.
      - 48.3 mm
      - 48.3 mm
 
-r18c by scene, from build/flow/final/scenes.txt:
+r19c by scene, from build/flow/final/scenes.txt:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ r18c by scene, from build/flow/final/scenes.txt:
      - +240.06 ps
      - +5.91 ps
 
-The breakdown of r18c's 3,232 buffers:
+The breakdown of r19c's 3,232 buffers:
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The breakdown of r18c's 3,232 buffers:
    * - end
      - start and clock nets
      - r16
-     - r18c
+     - r19c
    * - scan input
      - flop on another leaf
      - 2,951
@@ -219,12 +219,12 @@ The chains are longer by a third in wire: 290 links are over 20 um
 (11.9 mm between them) against 171 (5.3 mm), where the order moves from
 one branch of a tree to the next. Global routing still overflowed fewer
 edges than in r16: 91 gcell edges over the adjusted capacity after its
-repair in r18c, against 152.
+repair in r19c, against 152.
 
 What remains
 ------------
 
-The 3,232 buffers of r18c are the tree stage's own, and none of their
+The 3,232 buffers of r19c are the tree stage's own, and none of their
 kinds depends on the chain order:
 
 - Input ports (1,046): every end behind a ready or valid input needs
@@ -241,13 +241,13 @@ kinds depends on the chain order:
   at 30 ps.
 - Release 1.1's further gates (about 650 at 16 flops) add leaves. Their
   scan links follow the tree order like the rest; their functional paths
-  to other leaves would add about 1.3 buffers a gate at r18c's rate (856
+  to other leaves would add about 1.3 buffers a gate at r19c's rate (856
   over 668 gates and copies), about 0.5% of cell area.
 
 Sign-off timing
 ---------------
 
-``signoff run signoff/peony_s3d.toml --only slack`` on r18c (out folder
+``signoff run signoff/peony_s3d.toml --only slack`` on r19c (out folder
 build/signoff/r18_slack) passed 54 of 54 items in 35 minutes, with setup
 +25.3 ps and hold +5.5 ps, against +26.0 and +7.0 ps for r16. Paths that
 touch the SRAMs are estimates, since their timing views are typical only.
@@ -281,7 +281,7 @@ layout keeps no more than the tree stage's margin, less what routing
 costs, so a later layout can fall below the target; the ECO stage then
 repairs hold again, with the padding.
 
-Project checks on r18c
+Project checks on r19c
 ----------------------
 
 - make check-hold-buffers: 1.81% of cell area in 3,232 instances, PASS.
@@ -303,5 +303,5 @@ What was not run
 ----------------
 
 The whole sign-off run, the hand-off views and their checks, the shift IR
-check and power. r18b's placed cells were not counted. r18a and r18b were
+check and power. r19b's placed cells were not counted. r19a and r19b were
 not taken through sign-off.
