@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by readers who had no
-part in it, and the register clock gating added after the RTL freeze was
+part in it, the register clock gating added after the RTL freeze was
 reviewed a third time, from the requirements and the changed sections of
-the plan. Each finding below has the case that fails, its severity, the
+the plan, and the plan of release 1.1 (clock gating that pays, and hold
+recovery) a fourth time, and its changed specification a fifth. Each finding below has the case that fails, its severity, the
 fix that the specification now carries (or the reason for none) and the
 bench run, script or sign-off check that covers it. Bench runs are named as
 in the testbench's run list. Whether a covering test passes today is in the
@@ -270,3 +271,190 @@ Clock gating review
        ring_rst_n to one pclk period as asynchronous inputs that change
        only while the clocks are stopped, with that reason written.
      - sign-off slack in capture
+
+Release 1.1 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - In the disparity steering, frame_near_valid is cleared by reset or
+       the frame boundary and set by a reliable result. A gate that opens
+       only on (result and reliable) or reset stays shut at the boundary,
+       so an object at +40 in frame 1 holds the subtitle at +40 in every
+       later frame. The luma line counters have the same form, and a proof
+       against the new RTL alone accepts it.
+     - serious
+     - Each instanced gate opens on every condition that changes its
+       register in release 1.0, D keeps release 1.0's priority, and the
+       new RTL is proved equivalent to release 1.0's.
+     - make equivalence-previous (and its self-test, which must fail on
+       tests/cases/gate_missing_clear); bench depth_steps, workload and
+       every run over several frames
+   * - DR-15
+     - The tracker's 72-bit frame result on one gate loads it with about
+       32 fF of clock pins, and even ICGx8DC gives about 62 ps of edge at
+       SS. The colour queue slots (128 bits) are wider.
+     - serious
+     - One gate drives at most 16 flops; a wider bank takes one gate per
+       16 bits.
+     - check_clock_slew on the routed layout, every mode at SS and FF;
+       sign-off slew
+   * - DR-16
+     - The blend stages (about 1,100 bits) load in about 99.5% of
+       workload cycles, so their gates add power at the workload and save
+       it only in idle; a rule that lets the idle interval decide alone
+       raises the workload's power.
+     - serious
+     - The figure to lower is the average power in use, with the
+       workload's own power not above release 1.0's. A bank is gated
+       where its weighted saving is at least 6.7 uW a gate (specification,
+       Clock gating). Measured per instance (run r18) a gate costs 1.8 uW
+       and a bit saves 1.7 uW at zero duty, so every release 1.0 gate
+       pays and none was removed; the blend stages were not gated.
+     - make power-use: per-gate duty and power at the workload and idle,
+       before (r18) and after
+   * - DR-17
+     - With the gates' flops stitched in a row, every gate copy keeps at
+       least one scan link to another leaf, and about 650 more gates leave
+       some 1,300 such links and about 3% of cell area in hold buffers.
+     - serious
+     - After the clock trees, each chain is stitched again in the order of
+       its tree, latest-clocked branch first, so each link between leaves
+       runs from a later-clocked flop to an earlier-clocked one; hold
+       repair after the tree stage runs only where an end misses its
+       margin.
+     - make hold-buffer-paths before and after (runs r19 and the release
+       1.1 layout); check_hold_buffers; check-chain-description and
+       check-scan-shift on the new order
+   * - DR-18
+     - The ring's register file (486 bits), status copy (144) and palette
+       staging (24) on gates would hang off the ring mux through a gate,
+       and the scan stage, which counts into group 3 only flops directly
+       on that net, stops. ring_clk is 1/11 of pclk, so they would save
+       about 0.05 mW.
+     - moderate
+     - The ring domain's banks keep their multiplexers.
+     - the scan stage on the release 1.1 layout; check-chain-description
+   * - DR-19
+     - A 5% cut of the workload's power needs 4.1 mW; release 1.0's gates
+       saved 0.5 mW, new bits at zero duty net about 1.3 mW, and the SRAM
+       estimates (32 mW) cannot move.
+     - serious
+     - The target is 3% of the average power in use, measured the same
+       way on release 1.0 and release 1.1.
+     - make power-use on both layouts (r18 and the release 1.1 layout)
+
+Release 1.1 specification review
+--------------------------------
+
+The changed sections of the specification (Clock gating, Scan structure,
+Power in use and RTL freeze) were read against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - Walking a node's branches in turn does not make arrival fall along
+       the chain: branch A (215, 190 ps) before branch B (205, 196 ps)
+       gives a link from 190 to 205 ps. Kept first and last flops can run
+       the wrong way too.
+     - moderate
+     - The specification no longer claims every link; hold repair after
+       the tree stage adds delay where a link still misses.
+     - make hold-buffer-paths (scan links between leaves, before and
+       after); sign-off hold in shift at FF and SS
+   * - R5-2
+     - With scan_en at 1 the layout tool would see no shift clock at the
+       13,006 gated flops, so shift hold repair could not see their links.
+     - none
+     - No change. Only OpenROAD and OpenSTA drop the rising arc; the
+       layout tool passes the edge through a gate whose SE is held at 1
+       (run r12, tests/cases/icg_shift).
+     - make icg-case; sign-off hold in shift
+   * - R5-3
+     - A gate over bits with different enables (valid cleared on pop,
+       bounds loaded on push) would load the bounds from the bus on a pop,
+       with no hold branch.
+     - moderate
+     - No change to the rule: only registers whose every change opens the
+       gate sit behind it, and the equivalence with release 1.0 fails on
+       any bit that takes a value release 1.0 did not.
+     - make equivalence-previous
+   * - R5-4
+     - A gate that misses the reset (a mid-frame prst_n pulse leaves the
+       smoothed depth), a clear first reached 15,360 pairs after reset, or
+       a reset term taken before the test bypass would pass a bounded
+       proof, or one with test_mode or the resets held.
+     - moderate
+     - No change. The proofs hold only scan_en at 0; the resets and
+       test_mode are free inputs, and a pass is a full proof by register
+       correspondence, not a bounded one. The missing frame clear is the
+       kept negative case.
+     - make equivalence-previous and its self-test; bench reset runs in
+       mid-traffic
+   * - R5-5
+     - The whole-layout cost already nets the clock net share that the
+       per-bit saving counts, hold buffers are not clock cells, and 668
+       cells over 441 gates give 10.1 uW a gate; a 16-bit bank at 70%
+       weighted duty would then cost power.
+     - moderate
+     - The rule stands as the selection; its result is judged by the
+       power in use of the whole layout, release 1.0 against release 1.1,
+       measured the same way. Every instanced bank has a low duty (per
+       gate table), far from the 70% case.
+     - make power-use on both layouts (r18 and r20)
+   * - R5-6
+     - A bank loaded in nearly every workload cycle passes the weighted
+       rule and still raises the workload's power.
+     - minor
+     - No instanced bank loads in nearly every workload cycle; the
+       workload's power is judged by sign-off.
+     - sign-off power; the per-gate duty table
+   * - R5-7
+     - Power in use was defined once with sign-off's workload figure and
+       once with the busy window (68.93 against 70.93 mW for release 1.0).
+     - minor
+     - One definition, with the busy window; the workload limit is
+       sign-off's figure against release 1.0's 82.5 mW.
+     - make power-use; sign-off power
+   * - R5-8
+     - 594 Mpixel/s includes blanking; active video is 498 Mpixel/s, so
+       the block waits about 55% of the time, not 46%.
+     - minor
+     - No change. The weights follow the requirements' figure for the
+       offered rate, and the same weights judge both releases.
+     - make power-use
+   * - R5-9
+     - An instanced gate fixed as ICGx2 on a spread 16-bit slice would
+       miss the 60 ps edge.
+     - minor
+     - The specification now says that the layout copies and sizes
+       instanced gates as it does inferred ones.
+     - check_clock_slew every mode at SS and FF; sign-off slew
+   * - R5-10
+     - An ICG's enable needs 31 ps plus the gate's delay more than a
+       multiplexer's D, and gains an OR level.
+     - minor
+     - No change; every gate's enable is timed by sign-off's clock-gating
+       checks in every mode and corner.
+     - sign-off slack (clock-gating setup and hold)
+   * - R5-11
+     - Group 3 has no next group for a gate that would overfill it.
+     - minor
+     - No change; the scan stage fills groups in turn with single flops
+       and has kept the chains within one flop on every layout.
+     - scan stage report (chain lengths); check-chain-description

@@ -491,28 +491,126 @@ stopped low.
 Clock gating
 ------------
 
-Register banks that share a plain enable are clock gated. Synthesis turns
-each such enable into an ICGx2 in front of its flops, for banks of at
-least 4 bits and with at most 16 flops behind one gate, so that a gate
-drives its flops directly from a leaf of its group's tree without a tree
-of its own. The gated banks include the right-eye window and its shadow,
-the luma line assembly and write words, the estimator's load, accumulate
-and compute stages, the steering values and the status word. Each gate's
-SE is on scan_en, so every gate is open while the chains shift. In capture
-the gates follow their enables, as in func.
+Register banks are clock gated where the gate pays over the block's use.
+At 3840x2160 and 60 Hz the input offers 594 Mpixel/s against the block's
+1.1 Gpixel/s, so in use the block waits in about 46% of its cycles. The
+figure we lower is therefore the average power in use,
 
-We let synthesis infer the gates rather than instance them in the RTL.
-The RTL then keeps its enables, the benches and the mutants see the same
-text, and the equivalence check proves the netlist against the RTL with
-each gate read as the enable that it replaces.
+``P_use = 0.54 x P_busy + 0.46 x P_idle``
 
-Registers whose enable also takes the synchronous reset are not gated.
-Their enable reads the reset synchronisers' test bypass, so it depends on
-the prst_n, ring_rst_n and test_mode ports, and on a clock that passes a
-group mux synthesis counts such an enable as untimed and keeps its
-multiplexer. This holds the plane index rings, the palette colours, the
-configuration regions, the position and blend stages and most control
-state, about 10,300 bits. The size table below counts them.
+where the busy window is part of the sustained workload and the idle
+interval has the video stalled and no DMA traffic. Both are measured on
+the routed layout by ``make power-use`` (see Power in use below). The
+workload's own power, as sign-off gives it, may not rise above release
+1.0's 82.5 mW.
+
+A bank of ``b`` bits behind ``g`` gates, with enable duty ``d_w`` over the
+workload and ``d_i`` over the idle interval, saves about
+
+``b x s x (1 - (0.54 d_w + 0.46 d_i))``
+
+against a cost of ``g x c``. On the release 1.0 layout (run r18) a gate or
+copy whose output is stopped draws ``c = 1.8 uW``, and each gated bit at
+zero duty saves ``s = 1.7 uW`` (1.3 uW of the flop's clock pin and 0.4 uW
+of its share of the clock net). Those are figures per instance; they leave
+out what a gate changes in the tree around it and the hold delay that its
+scan links may need. The comparison of whole layouts in release 1.0 (the
+clock network rose by 4.46 mW for 668 gates and copies) gives 6.7 uW a gate
+with all of that included. A bank is gated where its weighted saving is at
+least 6.7 uW a gate, which is about four times the cost per instance and
+holds for a bank of at least four bits at zero duty, or sixteen bits at
+up to 75% weighted duty.
+
+Two kinds of gate serve the banks, both ICGx2 in the netlist with SE on
+scan_en, so every gate is open while the chains shift and follows its
+enable in capture. The layout treats both alike: the scan stage copies a
+gate whose flops spread, and the clock tree stage steps each gate up in
+size until its edge is within the limit.
+
+* Banks with a plain enable get gates that synthesis infers, for banks of
+  at least 4 bits and with at most 16 flops behind one gate. These are the
+  441 gates of release 1.0 (5,995 bits): the right-eye window and its
+  shadow, the luma line assembly and write words, the estimator's stages,
+  the steering values and the status word. Every one of them pays by the
+  rule above (run r18), so none was removed.
+* Banks with a synchronous reset and an enable have gates instanced in
+  their unit's RTL. Synthesis infers none for them, because every
+  synchronous reset reads the reset synchronisers' test bypass, so the
+  enable depends on the prst_n, ring_rst_n and test_mode ports, and on a
+  clock that passes a group mux synthesis counts such an enable as untimed
+  (run r12).
+
+An instanced gate opens on every condition that changes its register in
+release 1.0: the synchronous reset, functional clears (frame boundary,
+line start, step) and each load. Behind the gate, D keeps release 1.0's
+priority, reset and clear values first and the load value last, with no
+hold branch, so the register takes exactly release 1.0's value on every
+edge where the gate is open and holds it otherwise. One gate drives at most
+16 flops, so that a gate meets the 60 ps clock edge at SS. A wider bank
+takes one gate per 16 bits, and an array one gate per entry or per 16-bit
+slice of an entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks behind instanced gates
+     - bits
+     - gates
+   * - plane DMA
+     - slot data, write stage, beat counts
+     - 410
+     - 27
+   * - plane runs and rings
+     - run queue entries, index ring slots
+     - 2,848
+     - 320
+   * - plane position and fetch
+     - range bounds, row flags, line counts
+     - 864
+     - 67
+   * - palette
+     - colour queue slots
+     - 1,664
+     - 104
+   * - configuration
+     - taken ring word, active bank, held status counts
+     - 550
+     - 35
+   * - depth tracker
+     - frame result, smoothed depths, offsets and status, default offsets
+     - 488
+     - 31
+   * - estimator and luma lines
+     - decision column and line, region bases, line ownership, early
+       results, frame result flags, written-line counters
+     - 145
+     - 17
+   * - video input
+     - line counters, sync error and frame counts
+     - 42
+     - 4
+   * - all
+     -
+     - 7,011
+     - 605
+
+These banks keep their multiplexers:
+
+* banks under 8 bits behind one enable, which the instanced gates leave
+  out although the rule above would take some of them;
+* the blend and pack stages, the position stages, the video pipeline and
+  the estimator's lanes, which load in nearly every workload cycle, and
+  whose idle saving was not weighed against their gates in this release;
+* the ring domain's banks (the register file, the status copy and the
+  palette staging). ring_clk is 1/11 of pclk, so their gates would save
+  about 0.05 mW, and the scan stage counts into group 3 only flops hung
+  directly on the ring mux.
+
+An ICG's enable must settle about 30 ps earlier than a hold
+multiplexer's D input (ICGx2 ENA setup 58 to 71 ps at SS against 24 to
+44 ps for SDFHx1 D), so every gate's enable slack is read with the
+clock-gating checks in sign-off, in every mode at SS and FF.
 
 The gates change the clock structure in three ways that the flow follows:
 
@@ -528,6 +626,13 @@ The gates change the clock structure in three ways that the flow follows:
   timing scripts read copies of the kit's sequential libraries without
   that condition, as the sign-off command does; the layout tool times the
   gates as the library means.
+
+The RTL with instanced gates is proved sequentially equivalent to release
+1.0's RTL, with each gate read as the enable that it replaces, by
+``make equivalence-previous``. Its three proofs are release 1.0's RTL
+against its own netlist, that netlist against the new RTL's netlist, and
+the new RTL against its netlist, so the new netlist behaves as both RTLs.
+A gate that misses a clear fails it (tests/cases/gate_missing_clear).
 
 Resets
 ------
@@ -603,8 +708,22 @@ group of its place with all its flops. Chains are stitched by location
 inside their group, never end on a synchroniser's first stage and never
 start on a ring flop, whose scan input path is a crossing to ring_clk in
 func.
+Once the clock trees are built, and before hold repair, each chain is
+stitched again in the order of its group's tree: the branches below each
+tree node one after the other, the latest-clocked branch first (by early
+arrival in shift), and each leaf's flops by location. Most scan links
+between two leaves then run from a later-clocked flop to an earlier-clocked
+one, so the skew between them is hold margin rather than a hold miss, and
+consecutive leaves share most of their clock path. The order does not
+hold for every link: each chain keeps its flops, its first and last flop
+and its ports (so its group, length and end rules stay as above), and two
+branches of one node can overlap in arrival. Hold repair after the tree
+stage adds delay where such a link still misses. The link length grows by
+a third to two thirds (runs r19 and r20).
+
 The chain description (a hand-off view) lists each chain's group, ports,
-length, cells in order and inversions, and the non-scan flops.
+length, cells in order and inversions, and the non-scan flops, in the
+order of the stitched netlist after that step.
 
 Shortest line and frame
 -----------------------
@@ -808,6 +927,51 @@ view. Every power figure here rests on that view or on the estimates
    estimates. Setup, hold, power and IR figures that rest on them are
    estimates until characterised SRAM views are available.
 
+Power in use
+------------
+
+Sign-off gives the power of the whole workload run. The average power in
+use (see Clock gating) also needs an idle interval, which the workload
+ends with: after its last frame both video inputs and the DMA port are
+idle while the ring reads status. ``make power-use`` runs the bench's
+workload on the final netlist, traces a busy window (cycles 100,000 to
+104,000, about one line of frame 2) and the idle window (cycles 198,500
+to 200,300, which start 193 cycles after the last transfer), and reports
+each window's power at the typical corner with the layout's parasitics,
+split into SRAMs, clock network, registers and logic, with the SRAM
+remainders added as sign-off adds them. It also gives each clock gate's
+enable duty in both windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0 (run r18, mW)
+     - total
+     - clock network
+     - registers
+   * - workload, sign-off
+     - 82.55
+     - 17.51
+     - 24.87
+   * - busy window
+     - 86.26
+     - 17.76
+     - 26.12
+   * - idle window
+     - 52.95
+     - 15.83
+     - 19.46
+   * - in use, 0.54 x busy + 0.46 x idle
+     - 70.93
+     - 16.87
+     - 23.06
+
+The busy window draws more than sign-off's figure because the whole run
+includes the start-up configuration and the idle end. Release 1.1 must
+bring the power in use, measured this way, at least 3% below release
+1.0's, to 68.80 mW or less, with sign-off's workload figure not above
+82.5 mW. These are estimates [#sram]_.
+
 Size
 ----
 
@@ -874,3 +1038,10 @@ runs/.
 The register clock gates of runs r12 to r15 changed no RTL: synthesis
 infers them from the enables as written, and the equivalence check proves
 the netlist against the frozen text.
+
+Release 1.1 lifts the freeze for one change: the clock gates instanced in
+the RTL for the banks with a synchronous reset (see Clock gating), which
+the requirements' clock gating asks for and which synthesis could not
+infer (run r12). The function, the top's ports, the reset bypass and the
+testbench stay as they were, and the new RTL is proved equivalent to
+release 1.0's. The RTL is frozen again at commit 586e13a.

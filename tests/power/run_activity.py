@@ -87,9 +87,12 @@ def build(arguments, work, sources, traced):
     binds = write_binds(work, gates)
     files = sources + monitors + [binds, bench]
     traced = traced + [bench]
+    # Verilator hashes longer names, among them the netlist's escaped
+    # instance names of nested generate blocks, in %m and in the trace.
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(arguments.threads), "--timing",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
                "--x-initial", "unique", "--x-assign", "unique", "--prefix", "Vbench", "--top-module", "peony_s3d_tb",
+               "--comp-limit-syms", "100000",
                "--Mdir", os.path.join(work, "obj"), "-o", "bench", "--output-split-cfuncs", "1000",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
                os.path.join(HERE, "trace_main.cpp")]
