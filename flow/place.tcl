@@ -67,7 +67,9 @@ run_hook global_placement
 estimate_parasitics -placement
 repair_design
 run_hook repair_design
-repair_timing -setup
+# Buffer removal would also take out port buffers, which sign-off wants
+# between every port and its logic.
+repair_timing -setup -skip_buffer_removal
 run_hook repair_timing
 
 # LEGALISATION
