@@ -60,8 +60,13 @@ global_connect
 # GLOBAL PLACEMENT
 # Timing-driven under the functional constraints, so the derates and the
 # uncertainty of pclk count from the start.
+# Timing-driven placement's own repair can take out a port buffer (it took
+# vin_r_valid's once), so the port buffers are held until it is done.
+set port_buffers [get_cells -quiet -regexp {(input|output)[0-9]+}]
+set_dont_touch $port_buffers
 global_placement -timing_driven -density 0.60
 run_hook global_placement
+unset_dont_touch $port_buffers
 
 # REPAIR
 estimate_parasitics -placement
