@@ -130,7 +130,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 run_hook repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 repair_timing -hold -hold_margin 5
 run_hook repair_timing
 

@@ -45,7 +45,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 run_hook repair_design
-repair_timing -setup -skip_buffer_removal -setup_margin 20
+repair_timing -setup -setup_margin 20
 # As at global routing, hold repair runs only where an end misses the
 # margin.
 set hold_margin 5.0

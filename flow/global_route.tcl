@@ -31,7 +31,7 @@ report_scenes $reports/scenes_routed.txt
 global_route -start_incremental
 repair_design
 run_hook repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 set hold_margin 5.0
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] { scene_slack [get_name $scene] min }]]
 puts "hold repair: worst hold slack $worst_hold ps before it"

@@ -72,9 +72,7 @@ unset_dont_touch $port_buffers
 estimate_parasitics -placement
 repair_design
 run_hook repair_design
-# Buffer removal would also take out port buffers, which sign-off wants
-# between every port and its logic.
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 run_hook repair_timing
 
 # LEGALISATION
