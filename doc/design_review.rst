@@ -314,11 +314,12 @@ Release 1.1 plan review
        raises the workload's power.
      - serious
      - The figure to lower is the average power in use, with the
-       workload's own power not above release 1.0's. A bank is gated
-       where its weighted saving is at least 6.7 uW a gate (specification,
-       Clock gating). Measured per instance (run r18) a gate costs 1.8 uW
-       and a bit saves 1.7 uW at zero duty, so every release 1.0 gate
-       pays and none was removed; the blend stages were not gated.
+       workload's own power not above release 1.0's. Measured per
+       instance (run r18) a gate costs 1.8 uW and a bit saves 1.7 uW at
+       zero duty, and a bank is gated where its weighted saving is at
+       least three times its gates' cost (specification, Clock gating).
+       Every release 1.0 gate passes, so none was removed; the blend
+       stages were not gated.
      - make power-use: per-gate duty and power at the workload and idle,
        before (r18) and after
    * - DR-17
@@ -412,10 +413,10 @@ Power in use and RTL freeze) were read against the requirements alone.
        cells over 441 gates give 10.1 uW a gate; a 16-bit bank at 70%
        weighted duty would then cost power.
      - moderate
-     - The rule stands as the selection; its result is judged by the
-       power in use of the whole layout, release 1.0 against release 1.1,
-       measured the same way. Every instanced bank has a low duty (per
-       gate table), far from the 70% case.
+     - The rule now asks for three times the cost per instance, and its
+       result is judged by the power in use of the whole layout, release
+       1.0 against release 1.1, measured the same way. No instanced gate
+       has a weighted duty above 6.2% (run r20), far from the 70% case.
      - make power-use on both layouts (r18 and r20)
    * - R5-6
      - A bank loaded in nearly every workload cycle passes the weighted

@@ -512,14 +512,13 @@ workload and ``d_i`` over the idle interval, saves about
 against a cost of ``g x c``. On the release 1.0 layout (run r18) a gate or
 copy whose output is stopped draws ``c = 1.8 uW``, and each gated bit at
 zero duty saves ``s = 1.7 uW`` (1.3 uW of the flop's clock pin and 0.4 uW
-of its share of the clock net). Those are figures per instance; they leave
-out what a gate changes in the tree around it and the hold delay that its
-scan links may need. The comparison of whole layouts in release 1.0 (the
-clock network rose by 4.46 mW for 668 gates and copies) gives 6.7 uW a gate
-with all of that included. A bank is gated where its weighted saving is at
-least 6.7 uW a gate, which is about four times the cost per instance and
+of its share of the clock net). Those are figures per instance. They
+leave out what a gate changes in the tree around it and the hold delay
+that its links may need, so a bank is gated only where its weighted
+saving is at least three times its gates' cost (5.5 uW a gate). That
 holds for a bank of at least four bits at zero duty, or sixteen bits at
-up to 75% weighted duty.
+up to 80% weighted duty. Whether the gates pay as a whole is then judged
+on the power in use of the routed layout.
 
 Two kinds of gate serve the banks, both ICGx2 in the netlist with SE on
 scan_en, so every gate is open while the chains shift and follows its
@@ -531,8 +530,8 @@ size until its edge is within the limit.
   at least 4 bits and with at most 16 flops behind one gate. These are the
   441 gates of release 1.0 (5,995 bits): the right-eye window and its
   shadow, the luma line assembly and write words, the estimator's stages,
-  the steering values and the status word. Every one of them pays by the
-  rule above (run r18), so none was removed.
+  the steering values and the status word. Every one of them passes the
+  rule above (run r20), so none was removed.
 * Banks with a synchronous reset and an enable have gates instanced in
   their unit's RTL. Synthesis infers none for them, because every
   synchronous reset reads the reset synchronisers' test bypass, so the
