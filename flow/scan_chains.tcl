@@ -33,6 +33,9 @@ proc centre {inst} {
 # drives a tight cluster at a leaf of its tree. A floor on the flops behind
 # a copy would leave far flops on one gate: seven flops over 140 um gave a
 # 59 ps edge at the typical corner.
+# A gate that needs no copy moves to the centre of its flops too, since
+# placement can leave a gate far from them (ring slot gates 95 um away,
+# with an 80 ps edge at SS).
 set split_span [expr {round(25.0 * $dbu)}]
 
 proc span {cells} {
@@ -70,10 +73,9 @@ foreach gate [$block getInsts] {
     continue
   }
   set parts [clusters $flops $split_span]
-  if {[llength $parts] == 1} {
-    continue
+  if {[llength $parts] > 1} {
+    incr split_gates
   }
-  incr split_gates
   set part_index 0
   foreach part $parts {
     set xs [lmap cell $part { lindex $cell 1 }]
