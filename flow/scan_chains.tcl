@@ -372,6 +372,11 @@ foreach blockage [$block getBlockages] {
 set lowest_x [expr {[$die xMin] + round(4.0 * $dbu)}]
 set highest_x [expr {$keepout_left - round(4.0 * $dbu)}]
 
+# Two chain ends can share a column, so a port steps east by 1 um until it
+# is clear of the ports already moved.
+set port_step [expr {round(1.0 * $dbu)}]
+set moved_ports {}
+
 proc move_port {block name x} {
   set bterm [$block findBTerm $name]
   set pin [lindex [$bterm getBPins] 0]
@@ -379,6 +384,10 @@ proc move_port {block name x} {
   set layer [[$box getTechLayer] getName]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {max($::lowest_x, min($::highest_x, $x))}]
+  while {[llength [lmap used $::moved_ports { expr {abs($used - $x) < $::port_step ? 1 : [continue]} }]]} {
+    set x [expr {$x + $::port_step}]
+  }
+  lappend ::moved_ports $x
   place_pin -pin_name $name -layer $layer \
     -location [list [expr {double($x) / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
     -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]] \
