@@ -372,10 +372,23 @@ foreach blockage [$block getBlockages] {
 set lowest_x [expr {[$die xMin] + round(4.0 * $dbu)}]
 set highest_x [expr {$keepout_left - round(4.0 * $dbu)}]
 
-# Two chain ends can share a column, so a port steps east by 1 um until it
-# is clear of the ports already moved.
+# A chain end can share a column with another chain's end or with a ring
+# port on the south edge, so a scan port steps east by 1 um until it is
+# clear of them.
 set port_step [expr {round(1.0 * $dbu)}]
 set moved_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] <= [$die yMin]} {
+        lappend moved_ports [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
 
 proc move_port {block name x} {
   set bterm [$block findBTerm $name]
