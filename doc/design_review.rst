@@ -321,7 +321,7 @@ Release 1.1 plan review
        Every release 1.0 gate passes, so none was removed; the blend
        stages were not gated.
      - make power-use: per-gate duty and power at the workload and idle,
-       before (r18) and after
+       before (r18) and after (r20f)
    * - DR-17
      - With the gates' flops stitched in a row, every gate copy keeps at
        least one scan link to another leaf, and about 650 more gates leave
@@ -333,8 +333,9 @@ Release 1.1 plan review
        repair after the tree stage runs only where an end misses its
        margin.
      - make hold-buffer-paths before and after (runs r19 and the release
-       1.1 layout); check_hold_buffers; check-chain-description and
-       check-scan-shift on the new order
+       1.1 layout, r20f: 7,409 to 3,422 buffers, scan links between
+       leaves 2,951 to 85); check_hold_buffers; check-chain-description
+       and check-scan-shift on the new order
    * - DR-18
      - The ring's register file (486 bits), status copy (144) and palette
        staging (24) on gates would hang off the ring mux through a gate,
@@ -351,7 +352,8 @@ Release 1.1 plan review
      - serious
      - The target is 3% of the average power in use, measured the same
        way on release 1.0 and release 1.1.
-     - make power-use on both layouts (r18 and the release 1.1 layout)
+     - make power-use on both layouts (r18 and r20f: 70.93 to 63.12 mW
+       in use, 11% lower)
 
 Release 1.1 specification review
 --------------------------------
@@ -415,9 +417,12 @@ Power in use and RTL freeze) were read against the requirements alone.
      - moderate
      - The rule now asks for three times the cost per instance, and its
        result is judged by the power in use of the whole layout, release
-       1.0 against release 1.1, measured the same way. No instanced gate
-       has a weighted duty above 6.2% (run r20), far from the 70% case.
-     - make power-use on both layouts (r18 and r20)
+       1.0 against release 1.1, measured the same way (70.93 against
+       63.12 mW, runs r18 and r20f). No instanced gate has a weighted duty
+       above 6.2%, far from the 70% case; with the layout's copies, 38
+       gates save less than three times their cost, and none less than
+       its cost.
+     - make power-use on both layouts (r18 and r20f)
    * - R5-6
      - A bank loaded in nearly every workload cycle passes the weighted
        rule and still raises the workload's power.

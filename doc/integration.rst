@@ -15,6 +15,37 @@ outline, the slew limits and the post-route ECO stage, unless the row
 says otherwise. r16, the clean build of release 1.0, gave the same
 layout and the same figures.
 
+Release 1.1 keeps the footprint, pins, power grid, clocks, modes and
+views of release 1.0. What changes for the SoC, from run r20f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r15, r16)
+     - release 1.1 (r20f)
+   * - power at the workload, typical corner (est.)
+     - 82.5 mW
+     - 74.7 mW
+   * - power in use, 0.54 x busy + 0.46 x idle (est.)
+     - 70.9 mW
+     - 63.1 mW
+   * - register clock gates and copies
+     - 441 inferred, 227 copies
+     - 441 inferred, 605 instanced, 380 copies
+   * - shift groups' spacing, SS / FF
+     - 1.150 / 1.195 ns
+     - 1.144 / 1.196 ns
+   * - spread inside a group, SS / FF
+     - 26.3 / 14.5 ps
+     - 25.4 / 18.5 ps
+   * - chain order
+     - by location
+     - by clock tree after the tree stage (see Chains and stagger)
+
+The tables below keep release 1.0's figures where release 1.1's were not
+measured again.
+
 Footprint
 ---------
 
@@ -336,15 +367,19 @@ tester takes each chain's inversions from the chain description.
 Clock gates
 ~~~~~~~~~~~
 
-Synthesis puts an ICGx2 clock gate in front of each register bank that
-shares a plain enable, with at least 4 and at most 16 flops behind each
-gate. The test enable (SE) of every such gate is on scan_en, so all of
-them are open through a shift and every chain shifts whatever the
-functional enables hold. In capture scan_en is low, and each gate follows
-its functional enable. Registers with a synchronous reset and an enable
-are not gated. The SRAM wrappers' gates also open on scan_en, while
-the four gates inside the shift clock generator keep their test enable
-low.
+Two kinds of ICG clock gate serve the register banks. Synthesis puts one
+in front of each bank that shares a plain enable, with at least 4 and at
+most 16 flops behind each gate, and the RTL instances one for each bank
+with a synchronous reset and an enable that pays for its gate (605 gates
+over 7,011 bits, at most 16 flops each; see the specification, Clock
+gating). The layout copies a gate whose flops spread and places every
+gate at the centre of its flops. The test enable (SE) of every such gate
+is on scan_en, so all of them are open through a shift and every chain
+shifts whatever the functional enables hold. In capture scan_en is low,
+and each gate follows its functional enable. The ring domain's registers
+and banks narrower than 8 bits keep hold multiplexers. The SRAM wrappers'
+gates also open on scan_en, while the four gates inside the shift clock
+generator keep their test enable low.
 
 Chains and stagger
 ~~~~~~~~~~~~~~~~~~
@@ -375,6 +410,11 @@ of the two reset synchronisers are not scan flops and lie on no chain.
      - 26.3 ps / 14.5 ps
      - at most 80 ps
      - r15
+
+After the clock trees are built, each chain's flops between its first and
+last are stitched in the order of the group's tree, latest-clocked branch
+first, so the order inside a chain follows the clock tree rather than the
+location alone. The tester takes the order from the chain description.
 
 The chain description (``peony_s3d.chains.json``) is written from the
 routed layout by tracing each chain from ``scan_in[i]`` to

@@ -1,5 +1,59 @@
-Peony-S3D release 1.0
-=====================
+Peony-S3D release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's function, ports, reset bypass, testbench
+and hand-off views, and changes how the registers are clocked and how the
+chains are ordered. Its RTL is frozen at 586e13a.
+
+* Register banks with a synchronous reset and an enable that pay for a
+  gate are clocked through gates instanced in their units' RTL: 605 gates
+  over 7,011 bits, with at most 16 flops a gate, beside release 1.0's 441
+  inferred gates. ``make equivalence-previous`` proves the RTL equivalent
+  to release 1.0's with each gate read as its enable.
+* The layout places every register gate at the centre of its flops, and
+  after the clock trees stitches each chain in the order of its tree. Hold
+  repair after the tree stage runs only where an end misses its margin.
+* ``make power-use`` measures the power of a busy and an idle window of
+  the workload on the routed layout and each gate's duty, and
+  ``make hold-buffer-paths`` traces each hold buffer to its path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r16, r18)
+     - release 1.1 (r20f)
+   * - power in use, 0.54 x busy + 0.46 x idle (est.)
+     - 70.93 mW
+     - 63.12 mW
+   * - power at the workload, sign-off (est.)
+     - 82.55 mW
+     - 74.69 mW
+   * - placed standard cells
+     - 90,262
+     - 74,604
+   * - hold buffers, share of cell area
+     - 4.04%
+     - 1.95%
+   * - clock gates and copies
+     - 686
+     - 1,444
+
+Release 1.1 is not signed off yet. Its figures come from run r20f, the
+flow of commit ac35530 and a whole sign-off run on that build, with the
+project's checks beside it. ``make signoff`` from a clean checkout and
+the release bars (``--release``) are still to be run, and the README says
+how far the sign-off run had come.
+
+The chain order inside each chain has changed, so a tester must take the
+new chain description; the ports and groups are as in release 1.0. The
+power figures rest on the SRAM power estimates.
+
+Release 1.0
+-----------
 
 Release 1.0 of Peony-S3D (``peony_s3d``) is the stereo format packer and
 subtitle depth placer as one flat ASAP7 block: 48 disparity candidates,
@@ -16,7 +70,7 @@ README gives the figures against the targets, and the run record of r16
 and r17 gives the stage times and every result line.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +97,7 @@ Contents
      - ``runs/``
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are built, not committed. ``make views`` writes them from the
 final database, after the post-route ECO stage, to ``build/flow/views/``.
@@ -81,7 +135,7 @@ The integration notes give what each holds and leaves out.
        the shift simulation, which reads it
 
 Building
---------
+~~~~~~~~
 
 The checkout builds everything from its own files and the installed
 tools. The tools and their versions are listed in the tools note
@@ -106,7 +160,7 @@ README hold at 8 threads. ``bash .ci/run`` is the continuous integration
 entry and runs the tests through placement in about 17 minutes.
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The open items stand in ``signoff/pending`` with their figures, and the
 run records give their causes.

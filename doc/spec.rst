@@ -517,8 +517,11 @@ leave out what a gate changes in the tree around it and the hold delay
 that its links may need, so a bank is gated only where its weighted
 saving is at least three times its gates' cost (5.5 uW a gate). That
 holds for a bank of at least four bits at zero duty, or sixteen bits at
-up to 80% weighted duty. Whether the gates pay as a whole is then judged
-on the power in use of the routed layout.
+up to 80% weighted duty. The rule judges each gate of the netlist. The
+layout copies a gate whose flops spread, and each copy costs as much as a
+gate, so whether the gates pay is then judged on the power in use of the
+routed layout. In release 1.1 every gate with its copies saves more than
+it costs, and 38 gates (478 bits) save less than three times (run r20f).
 
 Two kinds of gate serve the banks, both ICGx2 in the netlist with SE on
 scan_en, so every gate is open while the chains shift and follows its
@@ -969,7 +972,9 @@ The busy window draws more than sign-off's figure because the whole run
 includes the start-up configuration and the idle end. Release 1.1 must
 bring the power in use, measured this way, at least 3% below release
 1.0's, to 68.80 mW or less, with sign-off's workload figure not above
-82.5 mW. These are estimates [#sram]_.
+82.5 mW. Release 1.1 draws 63.12 mW in use (78.18 mW in the busy window
+and 45.45 mW idle) and 74.69 mW at the workload by sign-off (run r20f).
+These are estimates [#sram]_.
 
 Size
 ----

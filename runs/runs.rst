@@ -287,3 +287,87 @@ A dash means the stage did not produce the figure.
      - 91 edges over adjusted capacity, none full
      - 0
      - r19_chain_order.rst
+   * - r18
+     - d820cda (r16 layout)
+     - power in use of the r16 layout
+     - 48
+     - 90,262 (+14 macros)
+     - 15,060
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - r18_power_before.rst
+   * - r20a
+     - 381227b
+     - final, sign-off stopped (electrical, clock slew)
+     - 48
+     - 74,379 (+14 macros)
+     - 14,408
+     - +32.2 (flow)
+     - 0
+     - +6.1 (FF, flow)
+     - -
+     - 0
+     - r20_release_1_1_layout.rst
+   * - r20b
+     - 84c3c24
+     - final (port buffer still missing)
+     - 48
+     - -
+     - -
+     - +20.1 (flow)
+     - 0
+     - +6.5 (FF, flow)
+     - -
+     - 0
+     - r20_release_1_1_layout.rst
+   * - r20c
+     - 776976e
+     - final (gates far from their flops)
+     - 48
+     - -
+     - -
+     - +20.6 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - -
+     - 0
+     - r20_release_1_1_layout.rst
+   * - r20d
+     - 2174862
+     - global routing stopped (GRT-0080)
+     - 48
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - r20_release_1_1_layout.rst
+   * - r20e
+     - 3776eaf
+     - global routing stopped (GRT-0080)
+     - 48
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - r20_release_1_1_layout.rst
+   * - r20f
+     - ac35530
+     - final, whole sign-off
+     - 48
+     - 74,604 (+14 macros)
+     - 14,414
+     - +29.2 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 51 edges over adjusted capacity, none full
+     - 0
+     - r20_release_1_1_layout.rst

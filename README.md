@@ -11,75 +11,83 @@ staggered-clock scan, and signed off as one flat level, `peony_s3d`, in
 three modes (func, shift, capture). Being one flat level, its own sign-off
 timing is the flat timing.
 
-![routed layout](runs/r15_routed.png)
+![routed layout](runs/r20_routed.png)
 
-The routed layout (r15; r16 rebuilt the same DEF).
+The routed layout of release 1.1 (run r20f).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
 review findings are in [doc/design_review.rst](doc/design_review.rst). Runs
 and their records are in [runs/](runs/runs.rst).
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is signed off.** It is built from commit d820cda.
-`make signoff` from a clean checkout of that commit rebuilt the design
-from RTL to GDS, ended SIGNOFF PASS and passed every project check (run
-r16, signoff 1.6d). `signoff run signoff/peony_s3d.toml --release` on
-that build then ended SIGNOFF PASS as well, with 29 checks passed and
-none open (run r17). r16 gave the same netlist, layout and figures as
-r15, the earlier clean run of 4920021, and runs/signoff.csv holds them.
-The commits after d820cda change only this file, `doc/` and `runs/`. What
-1.0 contains, how to build its hand-off views and its known limits are in
-the [release notes](doc/release_notes.rst). `bash .ci/run` in a fresh
-clone of b0f4537 with an empty HOME passed in 17.3 minutes.
+| release | commit | status | setup SS (func, capture / shift) | hold FF | power at the workload / in use (est.) | placed cells | hold buffers |
+|---|---|---|---|---|---|---|---|
+| 1.0 | d820cda | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r16), `--release` SIGNOFF PASS (r17) | +26.0 / +251.0 ps | +7.0 ps | 82.5 / 70.93 mW | 90,262 | 4.04% |
+| 1.1 | ac35530 (design and flow) | **not signed off**: the r20f layout passed every sign-off check that had ended when this was written; no clean `make signoff` or `--release` run yet | +31.1 / +285.8 ps | +6.9 ps | 74.69 / 63.12 mW | 74,604 | 1.95% |
 
-The RTL is frozen at commit 964cedc (48 candidates); one later change
-(f87a48a, the reset bypass built from kit cells) answers a sign-off
-crossing failure. The layout has register clock gating (441 gates
-inferred by synthesis, 227 copies made by location), the outline frozen
-with the RTL as fixed dimensions, clock and data transition limits in
-every mode, a post-route ECO stage and checked hand-off views. Figures
-marked (est.) rest on the SRAMs' typical-only timing views, derated 10%
-in the constraints, or on the SRAM power estimates (specification,
-Timing budgets and Power grid and IR drop).
+Release 1.0 is rebuilt from commit d820cda with `make signoff`; its
+release notes and run records (r16, r17) stay as they were.
+
+## Release 1.1
+
+Release 1.1 keeps release 1.0's function, ports, reset bypass and
+testbench, and changes how the registers are clocked and how the chains
+are ordered:
+
+- the register banks with a synchronous reset and an enable that pay for
+  a gate have clock gates instanced in their units' RTL (605 gates over
+  7,011 bits, at most 16 flops a gate), with release 1.0's 441 inferred
+  gates kept; the RTL freeze was lifted for this change and set again at
+  586e13a, and `make equivalence-previous` proves the new RTL equivalent
+  to release 1.0's (specification, Clock gating and RTL freeze);
+- after the clock trees the chains are stitched again in the order of
+  the trees, so most links between leaves run from a later-clocked flop to
+  an earlier-clocked one, and hold repair after the tree stage runs only
+  where an end misses its margin (runs r19 and r20);
+- the average power in use, 0.54 x a busy window plus 0.46 x an idle
+  window of the workload, is measured by `make power-use` (runs r18 and
+  r20).
+
+**Release 1.1 is not signed off.** Its candidate is this commit; the
+layout figures come from run r20f, the flow of commit ac35530 at 8
+threads (the commits after it change only this file, `doc/`, `runs/` and
+`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (17 of them) when this was written, and had not ended. `make signoff` from a clean
+checkout of the candidate and `signoff run signoff/peony_s3d.toml
+--release` on that build have not been run, and runs/signoff.csv still
+holds release 1.0's figures.
 
 | target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode | setup +26.0 ps (func and capture), +251.0 ps (shift), at SS with extracted parasitics (est.) | r16 |
-| hold clean at FF and SS, every mode | hold +7.0 ps (FF), +21.2 ps (SS) (est.) | r16 |
-| one pixel per eye per cycle (at least 0.99) | 0.9945 pairs per cycle over the workload | r16 |
-| video in to packed out at most 12 cycles | 11 cycles | r16 |
-| planned size (specification, Size): about 90,000 placed standard cells at CANDIDATES 48 | 90,262 standard cells and 14 macros (synthesis 73,949); the first estimate of about 50,000 left out the QN inverter and hold gate that each register costs in ASAP7 | r16 |
-| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), utilisation 43.9% | r16 |
-| static IR at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 0.84%, VSS 0.73% at 82.5 mW (est.) | r16 |
-| clock slew at register pins, sign-off's bar of 60 ps at TT | 36.1 ps | r16 |
-| every clock tree pin within 60 ps (constraints), every mode at SS and FF | 55.6 ps (SS), 38.0 ps (FF), every mode | r16, check_clock_slew |
-| static IR in shift at most 3% | VDD 0.20%, VSS 0.20% at 20.8 mW (est.) | r16, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r16, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r16, check_reset_x |
-| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.7 ps | r16 |
-| SLVT at most 25% of cells | 4.0% | r16, check_vt |
-| hold buffers under 8% of cell area | 4.04% | r16, check_hold_buffers |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.150 ns (SS) and 1.195 ns (FF) apart, groups within 26.3 and 14.5 ps | r16, check_stagger |
-| coverage at least 90% of lines and branches | 99.2% of lines, 98.3% of branches | r16 |
+| pclk 1.1 GHz at SS, every mode; release 1.1: setup at least +20 ps at SS in func and capture | setup +31.1 ps (func and capture), +285.8 ps (shift) at SS; +215.3 / +639.2 ps at FF (est.) | r20f, sign-off timing |
+| hold clean at FF and SS, every mode; release 1.1: at least +5 ps at FF | hold +6.9 ps (FF), +21.1 ps (SS), every mode (est.) | r20f, sign-off timing |
+| release 1.1: power in use (0.54 x busy + 0.46 x idle) at least 3% below release 1.0's 70.93 mW | 63.12 mW, 11.0% below (est.) | r20f, make power-use |
+| release 1.1: power at the workload not above release 1.0's 82.5 mW | 74.69 mW (est.) | r20f, sign-off power |
+| release 1.1: placed standard cells below release 1.0's 90,262 | 74,604 and 14 macros (synthesis 63,235) | r20f, scripts/size_breakdown.py |
+| release 1.1: hold buffers at most 2.5% of cell area (and under 8%) | 1.95% (3,422 cells) | r20f, check_hold_buffers |
+| the RTL equivalent to release 1.0's, gates read as enables | three proofs EQUIVALENT, exit 0; a gate missing a clear fails | make equivalence-previous |
+| every clock tree pin within 60 ps, every mode at SS and FF | 54.2 ps (SS), 36.0 ps (FF) | r20f, check_clock_slew |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.144 ns (SS) and 1.196 ns (FF) apart, groups within 25.4 and 18.5 ps | r20f, check_stagger |
+| SLVT at most 25% of cells | 5.2% | r20f, check_vt |
+| one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (RTL bench) | r20 |
 
 Open:
 
-- the ready inputs' setup margin (+33.1 ps for wb_l_ready against about
-  +97 ps for the DMA inputs), whose cause r13 gives; listed in
+- the ready inputs' setup margin, +31.1 ps for wb_l_ready (the least of
+  any func path), whose cause r13 gives; listed in `signoff/pending`;
+- about 3,300 register bits with a synchronous reset keep hold
+  multiplexers (the blend and pack stages and other banks that load in
+  nearly every workload cycle, and banks under 8 bits), although the
+  measured figures say that their idle saving would pay; listed in
   `signoff/pending`;
-- the 10,345 register bits with a synchronous reset and an enable are not
-  clock gated, because synthesis gates no enable that reads a top-level
-  input behind the clock muxes (r12); listed in `signoff/pending`;
-- hold buffers rose from 1.46% to 4.04% of cell area with the gates
-  (r13 gives where they go; the cause is not fully found);
-- five mutants survive in the bench (within the sign-off bars) for which
-  no legal input that shows them was found; r09 gives each with its
-  reasoning.
-
-No check of the sign-off command judges these items, so release 1.0 is
-signed off with them open.
+- with the layout's copies counted, 38 gates (478 bits) save less than
+  three times their cost, though each saves more than it costs (r20);
+- the SRAM inputs fed from gated flops take 1,430 hold buffers (0.83% of
+  cell area), which r20 traces to the gate's stage in the clock path;
+- five mutants survive in the bench (within the sign-off bars), as in
+  release 1.0 (r09); the mutants of the new RTL are judged by the r20f
+  sign-off run.
 
 ## Using the repository
 
@@ -99,6 +107,9 @@ their versions and the step each one runs, are listed in
 | `make signoff` | the flow to GDS, the bump feed points compared with the configuration, the whole sign-off run (with `SIGNOFF_ARGS=--record` it rewrites runs/signoff.csv), the hand-off views and the project's own checks; about two hours |
 | `make bump-points` | rewrites the sign-off configuration's supply feed points from the routed layout |
 | `make check-scripts`, `make check-scripts-selftest` | the project's own checks on the routed layout and its views, and each of them seen to fail on its bad input |
+| `make power-use` | gate duty on the synthesised netlist, then the power of a busy and an idle window of the workload on the routed layout and the power in use, with each gate's cost and saving; `make power-selftest` shows each of its checks failing on a bad input |
+| `make equivalence-previous` | proves the checkout's RTL equivalent to release 1.0's (d820cda), gates read as enables; `make equivalence-previous-selftest` expects a gate that misses a clear to fail |
+| `make hold-buffer-paths` | traces each hold buffer of the routed layout to the path that needs it, by end, start, clock nets and scene |
 | `make icg-case` | times the gated-flop case of `tests/cases/icg_shift` in each timer |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench cases from the reference model |
 | `bash tests/bench/run_bench.sh` | runs the twelve bench runs outside sign-off |
