@@ -357,6 +357,7 @@ The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``, signoff 1.6
    PASS  coverage     3 of 3 items passed, 2355 s
    PASS  bench        16 of 16 items passed, 3134 s
    PASS  power        4 of 4 items passed, 3231 s
+   PASS  routing      6 of 6 items passed, 3792 s
 
 Sign-off timing on r20f, worst slack per mode (ps):
 
@@ -405,6 +406,14 @@ The project's checks (``make check-scripts`` on the same build, with the views o
    check_clock_slew_shift_ff: 25907 clock tree pins, worst 36.0 ps at clkbuf_leaf_55__022225_/A, limit 60.0 ps, 0 over, wires extracted PASS
    check_clock_slew_capture_ss: 25891 clock tree pins, worst 54.2 ps at clkbuf_leaf_55__022225_/A, limit 60.0 ps, 0 over, wires extracted PASS
    check_clock_slew_capture_ff: 25891 clock tree pins, worst 36.0 ps at clkbuf_leaf_55__022225_/A, limit 60.0 ps, 0 over, wires extracted PASS
+   check_ir_shift: VDD 0.20% (1.4 mV, 120 feed points), VSS 0.19% (1.3 mV, 130 feed points), at most 3.0%; 19.455 mW with 20819 flop outputs at 0.5 toggles a shift cycle and 14 SRAMs at +0.2 mW, wires extracted; feed points from peony_s3d.feeds.txt, each within 0.0 um of a strap PASS
+   check_scan_shift: 16 chains of 1300 to 1301 cells, 62609 bits compared, 0 mismatches, 8978 of 20815 cells captured with 0 errors and 0 unknown, 0 scan_phase errors PASS
+   check_reset_x: both resets held 8 cycles of their clocks, 200 samples over 200 pclk cycles after them, 0 with unknown control outputs PASS
+   check_reset_x: both resets held 8 cycles of their clocks, 200 samples over 200 pclk cycles after them, 0 with unknown control outputs PASS
+   check_lef_abstract: 335 pins, 249.858 x 201.960 um, obstructions on 9 of 9 routing layers, keep-out 199.886-249.858 x 0.000-40.392 um open on M1-M4, 0 differences PASS
+   check_timing_models_func_ss: 333 ports, 1288 arcs, largest difference -0.8 ps (vin_l_ready max fall delay from pclk), tolerance 5 ps, 4 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
+   check_timing_models_shift_ss: 333 ports, 1314 arcs, largest difference +0.7 ps (scan_out[11] max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
+   check_timing_models_capture_ss: 333 ports, 1298 arcs, largest difference -0.7 ps (vin_l_ready min fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
 
    (the remaining checks had not ended when this record was written)
 

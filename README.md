@@ -53,8 +53,8 @@ are ordered:
 **Release 1.1 is not signed off.** Its candidate is this commit; the
 layout figures come from run r20f, the flow of commit ac35530 at 8
 threads (the commits after it change only this file, `doc/`, `runs/` and
-`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (17 of them) when this was written, and had not ended. `make signoff` from a clean
-checkout of the candidate and `signoff run signoff/peony_s3d.toml
+`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (18 of them) when this was written, and had not ended.
+`make signoff` from a clean checkout of the candidate and `signoff run signoff/peony_s3d.toml
 --release` on that build have not been run, and runs/signoff.csv still
 holds release 1.0's figures.
 
@@ -70,6 +70,10 @@ holds release 1.0's figures.
 | every clock tree pin within 60 ps, every mode at SS and FF | 54.2 ps (SS), 36.0 ps (FF) | r20f, check_clock_slew |
 | shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.144 ns (SS) and 1.196 ns (FF) apart, groups within 25.4 and 18.5 ps | r20f, check_stagger |
 | SLVT at most 25% of cells | 5.2% | r20f, check_vt |
+| static IR in shift at most 3% | VDD 0.20%, VSS 0.19% at 19.5 mW (est.) | r20f, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r20f, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r20f, check_reset_x |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r20f |
 | one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (RTL bench) | r20 |
 
 Open:
