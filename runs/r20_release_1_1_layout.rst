@@ -358,6 +358,11 @@ The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``, signoff 1.6
    PASS  bench        16 of 16 items passed, 3134 s
    PASS  power        4 of 4 items passed, 3231 s
    PASS  routing      6 of 6 items passed, 3792 s
+   PASS  ir           2 of 2 items passed, 4287 s
+   PASS  exceptions   3 of 3 items passed, 4381 s
+   PASS  clocks       33 of 33 items passed, 4382 s
+   PASS  constrained  26 of 26 items passed, 4383 s
+   PASS  sdc          30 of 30 items passed, 4384 s
 
 Sign-off timing on r20f, worst slack per mode (ps):
 
@@ -414,8 +419,10 @@ The project's checks (``make check-scripts`` on the same build, with the views o
    check_timing_models_func_ss: 333 ports, 1288 arcs, largest difference -0.8 ps (vin_l_ready max fall delay from pclk), tolerance 5 ps, 4 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
    check_timing_models_shift_ss: 333 ports, 1314 arcs, largest difference +0.7 ps (scan_out[11] max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
    check_timing_models_capture_ss: 333 ports, 1298 arcs, largest difference -0.7 ps (vin_l_ready min fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ss.spef, 0 misses PASS
-
-   (the remaining checks had not ended when this record was written)
+   check_timing_models_func_ff: 333 ports, 1288 arcs, largest difference +0.5 ps (scan_out[11] max fall delay from pclk), tolerance 5 ps, 4 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_timing_models_shift_ff: 333 ports, 1314 arcs, largest difference +0.5 ps (scan_out[11] max fall delay from scan_clk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_timing_models_capture_ff: 333 ports, 1298 arcs, largest difference +0.5 ps (scan_out[11] max fall delay from pclk), tolerance 5 ps, 14 model arcs without a flat path, wires from peony_s3d_ff.spef, 0 misses PASS
+   check_chain_description: 16 chains, 20815 cells, 14 non-scan flops, 0 differences PASS
 
 
 What was not run

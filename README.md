@@ -53,7 +53,7 @@ are ordered:
 **Release 1.1 is not signed off.** Its candidate is this commit; the
 layout figures come from run r20f, the flow of commit ac35530 at 8
 threads (the commits after it change only this file, `doc/`, `runs/` and
-`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (18 of them) when this was written, and had not ended.
+`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (23 of them) when this was written, and had not ended.
 `make signoff` from a clean checkout of the candidate and `signoff run signoff/peony_s3d.toml
 --release` on that build have not been run, and runs/signoff.csv still
 holds release 1.0's figures.
