@@ -73,6 +73,7 @@ holds release 1.0's figures.
 | static IR in shift at most 3% | VDD 0.20%, VSS 0.19% at 19.5 mW (est.) | r20f, check_ir_shift |
 | scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r20f, check_scan_shift |
 | no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r20f, check_reset_x |
+| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.8 ps | r20f |
 | die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r20f |
 | one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (RTL bench) | r20 |
 
