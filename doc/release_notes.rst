@@ -44,9 +44,10 @@ chains are ordered. Its RTL is frozen at 586e13a.
 
 Release 1.1 is not signed off yet. Its figures come from run r20f, the
 flow of commit ac35530 and a whole sign-off run on that build, with the
-project's checks beside it. ``make signoff`` from a clean checkout and
-the release bars (``--release``) are still to be run, and the README says
-how far the sign-off run had come.
+project's checks beside it. That run ended SIGNOFF FAIL on two checks,
+``rtl`` and ``record`` (27 passed), and every project check passed; both
+stand in ``signoff/pending`` with their cause. ``make signoff`` from a
+clean checkout and the release bars (``--release``) are still to be run.
 
 The chain order inside each chain has changed, so a tester must take the
 new chain description; the ports and groups are as in release 1.0. The

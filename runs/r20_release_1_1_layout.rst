@@ -333,7 +333,8 @@ gate, written by ``tests/power/gate_duty.py`` under ``make power-use``
 Sign-off and project checks
 ---------------------------
 
-The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``, signoff 1.6d) on r20f's build had not ended when this record was written. The checks that had ended:
+The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``,
+signoff 1.6d) on r20f's build took 6,070 s and ended with these lines:
 
 .. code-block:: text
 
@@ -350,6 +351,8 @@ The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``, signoff 1.6
    PASS  equiv        6 of 6 items passed, 473 s
    PASS  lvs          7 of 7 items passed, 628 s
    PASS  macros       11 of 11 items passed, 1122 s
+   ERROR rtl          0 of 1 items passed, 1122 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/s3d_disparity_steer.sv:170: ERROR: syntax error, unexpected TOK_ID; see /var/cache/peony_s3d/wt_flow2/signoff/peony_s3d/rtl/read_verilog-written/read.log
    PASS  electrical   19 of 19 items passed, 1233 s
    PASS  parasitics   3 of 3 items passed, 1236 s
    PASS  slack        54 of 54 items passed, 1247 s
@@ -363,6 +366,44 @@ The whole sign-off run (``signoff run signoff/peony_s3d.toml -j 6``, signoff 1.6
    PASS  clocks       33 of 33 items passed, 4382 s
    PASS  constrained  26 of 26 items passed, 4383 s
    PASS  sdc          30 of 30 items passed, 4384 s
+   PASS  gatesim      24 of 24 items passed, 5648 s
+   PASS  drc          3 of 3 items passed, 5826 s
+   PASS  mutants      2 of 2 items passed, 6070 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       13 of 18 items passed, 0 s
+   SIGNOFF FAIL peony_s3d (not signed off): 27 passed; failed: rtl, record; not applicable: frozen, antenna, rebuilt, levels, faults
+           fail cell_area_um2: 14153, recorded as 15060 (within 301)
+           fail excepted_endpoints: 50272, recorded as 47968 (within 0.02)
+           fail power_mw: 74.692, recorded as 82.546 (within 1.65)
+           fail synth_cells: 63221, recorded as 73949 (within 1.48e+03)
+           fail wire_length_um: 6.3857e+05, recorded as 6.9159e+05 (within 1.38e+04)
+
+The run's verdict is SIGNOFF FAIL on two checks. ``rtl`` could not read
+the new RTL: its first reader leaves the arrays whose entries now have
+clock gates of their own (the index ring slots, run queue entries, colour
+queue slots, DMA slots, range bounds and others) as memories with write
+ports on several clocks, which it cannot map, and its second reader stops
+on a function's return in the steering, which release 1.0's RTL has too.
+The fix is to hold each gated entry in a register of its generate block
+and read the array as wires; it changes register names, so it needs the
+equivalence, the benches and the layout again, and it was not done in
+this run. ``record`` compares the figures with runs/signoff.csv, which
+still holds release 1.0's. Both stand in ``signoff/pending``.
+
+The mutants check passed within its bars, with these survivors of the
+new RTL (the testbench is locked, so no test was added for them):
+
+.. code-block:: text
+
+   note: survivor 9 (all): rtl/s3d_depth_tracker.sv:200: bit 4 of a constant inverted in 'if (rst) begin', in the logic of u_depth_tracker.c_smooth (Yosys's $mux, pin A, bit 4 of 9)
+   note: survivor 101 (control): rtl/s3d_palette.sv:183: 'slot_colour[slot][16*slice +: 16] <= '0' stuck at 0, in the logic of u_palette.slot_colour
+   note: survivor 102 (control): rtl/s3d_plane_fetch.sv:109: 'state == READER_IDLE' stuck at 1, in the logic of u_plane_fetch.u_position.frame_start
+   note: survivor 104 (control): rtl/s3d_plane_position.sv:152: u_prst_sync.rst_n_out inverted in 'low_half[range] <= '0', in the logic of u_plane_fetch.u_position.low_half
+   note: survivor 107 (control): rtl/s3d_plane_runs.sv:161: u_plane_fetch.g_runs[0].u_runs.second_valid stuck at 1 in 'first_valid | second_valid', in the logic of u_plane_fetch.g_runs[0].u_runs.g_entry[3].first_here
+   note: survivor 109 (control): rtl/s3d_palette.sv:159: 'count_next != '0' stuck at 1, in the logic of u_palette.plane_valid
+
 
 Sign-off timing on r20f, worst slack per mode (ps):
 

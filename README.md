@@ -25,7 +25,7 @@ and their records are in [runs/](runs/runs.rst).
 | release | commit | status | setup SS (func, capture / shift) | hold FF | power at the workload / in use (est.) | placed cells | hold buffers |
 |---|---|---|---|---|---|---|---|
 | 1.0 | d820cda | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r16), `--release` SIGNOFF PASS (r17) | +26.0 / +251.0 ps | +7.0 ps | 82.5 / 70.93 mW | 90,262 | 4.04% |
-| 1.1 | ac35530 (design and flow) | **not signed off**: the r20f layout passed every sign-off check that had ended when this was written; no clean `make signoff` or `--release` run yet | +31.1 / +285.8 ps | +6.9 ps | 74.69 / 63.12 mW | 74,604 | 1.95% |
+| 1.1 | ac35530 (design and flow) | **not signed off**: the sign-off run of r20f failed on `rtl` and `record` only (27 passed); no clean `make signoff` or `--release` run yet | +31.1 / +285.8 ps | +6.9 ps | 74.69 / 63.12 mW | 74,604 | 1.95% |
 
 Release 1.0 is rebuilt from commit d820cda with `make signoff`; its
 release notes and run records (r16, r17) stay as they were.
@@ -53,7 +53,12 @@ are ordered:
 **Release 1.1 is not signed off.** Its candidate is this commit; the
 layout figures come from run r20f, the flow of commit ac35530 at 8
 threads (the commits after it change only this file, `doc/`, `runs/` and
-`signoff/pending`). The whole sign-off run of r20f had passed every check that had ended (23 of them) when this was written, and had not ended.
+`signoff/pending`). The whole sign-off run of r20f ended SIGNOFF FAIL with 27 checks passed
+and two failed: `rtl`, whose reader leaves the arrays whose entries now
+have gates of their own as memories on several clocks that it cannot
+map, and `record`, since runs/signoff.csv still holds release 1.0's
+figures; both stand in `signoff/pending` with their cause and fix. Every
+project check passed on the same build.
 `make signoff` from a clean checkout of the candidate and `signoff run signoff/peony_s3d.toml
 --release` on that build have not been run, and runs/signoff.csv still
 holds release 1.0's figures.
@@ -90,9 +95,11 @@ Open:
   three times their cost, though each saves more than it costs (r20);
 - the SRAM inputs fed from gated flops take 1,430 hold buffers (0.83% of
   cell area), which r20 traces to the gate's stage in the clock path;
-- five mutants survive in the bench (within the sign-off bars), as in
-  release 1.0 (r09); the mutants of the new RTL are judged by the r20f
-  sign-off run.
+- the RTL check cannot read the gated arrays, and runs/signoff.csv is to
+  be recorded again from release 1.1's clean run (`signoff/pending`,
+  `rtl` and `record`);
+- six mutants of the new RTL survive the bench (within the sign-off bars;
+  r20 lists them); the testbench is locked, so no better test was added.
 
 ## Using the repository
 
