@@ -89,9 +89,7 @@ module s3d_depth_tracker (
   end
 
   // DIFFERENCE TO TARGET
-  /* verilator lint_off MULTIDRIVEN */
-  logic signed [15:0] smooth [8];  // s, eight fraction bits, a gate each
-  /* verilator lint_on MULTIDRIVEN */
+  logic signed [15:0] smooth [8];  // s, eight fraction bits, wires from a gated register each
   logic signed [15:0] issue_smooth;
   logic signed [15:0] issue_target;
   logic signed [16:0] issue_diff;
@@ -178,7 +176,8 @@ module s3d_depth_tracker (
   logic [8:0] c_smooth;        // bits 15 to 7 of s
 
   for (genvar region = 0; region < 8; region++) begin : g_smooth
-    logic smooth_clk;
+    logic               smooth_clk;
+    logic signed [15:0] value;
 
     s3d_clock_gate u_gate_smooth (
       .clk         (clk),
@@ -189,11 +188,13 @@ module s3d_depth_tracker (
 
     always_ff @(posedge smooth_clk) begin
       if (rst) begin
-        smooth[region] <= '0;
+        value <= '0;
       end else begin
-        smooth[region] <= smooth_next;
+        value <= smooth_next;
       end
     end
+
+    assign smooth[region] = value;
   end
 
   always_ff @(posedge clk) begin

@@ -39,18 +39,14 @@ module s3d_disparity_steer #(
   logic [STAGES-1:0]  tag;
 
   // region state
-  /* verilator lint_off MULTIDRIVEN */
-  logic signed [7:0]  base [8];                 // a gate each
-  /* verilator lint_on MULTIDRIVEN */
+  logic signed [7:0]  base [8];                 // wires from a gated register each
   logic [3:0]         probe [8];
   logic signed [7:0]  window [8];               // window of the current line
   logic [7:0]         owned_now;                // owns a block on the current line
   logic [7:0]         owned_before;             // owned a block on the line before
 
   // line results by line parity
-  /* verilator lint_off MULTIDRIVEN */
-  logic [7:0]         early_valid [2];          // a gate each
-  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]         early_valid [2];          // wires from a gated register each
   logic signed [7:0]  early_value [2][8];
   logic [TAILS-1:0]   tail_valid [2];
   logic [2:0]         tail_owner [2][TAILS];
@@ -273,7 +269,8 @@ module s3d_disparity_steer #(
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_base
-    logic base_clk;
+    logic              base_clk;
+    logic signed [7:0] value;
 
     s3d_clock_gate u_gate_base (
       .clk         (clk),
@@ -284,11 +281,13 @@ module s3d_disparity_steer #(
 
     always_ff @(posedge base_clk) begin
       if (rst) begin
-        base[r] <= 8'(-HALF);
+        value <= 8'(-HALF);
       end else begin
-        base[r] <= base_new;
+        value <= base_new;
       end
     end
+
+    assign base[r] = value;
   end
 
   // A claim in the cycle that opens a line sets its bit after the clear.
@@ -365,6 +364,7 @@ module s3d_disparity_steer #(
     logic       found;
     logic [7:0] kept;
     logic       early_valid_clk;
+    logic [7:0] valid;
 
     assign clear = line_open && decide_line[0] == 1'(parity);
     assign found = early_found && result_parity == 1'(parity);
@@ -379,11 +379,13 @@ module s3d_disparity_steer #(
 
     always_ff @(posedge early_valid_clk) begin
       if (rst) begin
-        early_valid[parity] <= '0;
+        valid <= '0;
       end else begin
-        early_valid[parity] <= kept | (found ? 8'(1) << result_owner : 8'd0);
+        valid <= kept | (found ? 8'(1) << result_owner : 8'd0);
       end
     end
+
+    assign early_valid[parity] = valid;
   end
 
   always_ff @(posedge clk) begin

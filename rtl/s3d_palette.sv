@@ -115,9 +115,7 @@ module s3d_palette (
   // COLOUR QUEUE
   // The read data goes straight into the queue slot. A transparent pixel
   // is stored as zero, alpha included.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] slot_colour [DEPTH];    // one gated clock per slice
-  /* verilator lint_on MULTIDRIVEN */
+  logic [127:0] slot_colour [DEPTH];    // wires from the slots' registers
   logic [$clog2(DEPTH)-1:0] write_pointer;
   logic [$clog2(DEPTH)-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
@@ -169,7 +167,8 @@ module s3d_palette (
   // that slot.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic gated_clk;
+      logic        gated_clk;
+      logic [15:0] colour;
 
       s3d_clock_gate u_gate (
         .clk         (clk),
@@ -180,10 +179,12 @@ module s3d_palette (
 
       always_ff @(posedge gated_clk) begin
         if (rst)
-          slot_colour[slot][16*slice +: 16] <= '0;
+          colour <= '0;
         else
-          slot_colour[slot][16*slice +: 16] <= masked[16*slice +: 16];
+          colour <= masked[16*slice +: 16];
       end
+
+      assign slot_colour[slot][16*slice +: 16] = colour;
     end
   end
 

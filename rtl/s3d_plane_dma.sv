@@ -47,9 +47,7 @@ module s3d_plane_dma (
   // Two slots behind the port register. While the slots are empty the
   // port register is the head, so a streaming beat is written in the
   // cycle after its transfer.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] slot_data [2];          // one gated clock per slice
-  /* verilator lint_on MULTIDRIVEN */
+  logic [127:0] slot_data [2];          // wires from the slots' registers
   logic [1:0]   slot_plane;
   logic [1:0]   slot_last;
   logic         write_pointer;
@@ -101,7 +99,8 @@ module s3d_plane_dma (
   // that slot.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     for (genvar slice = 0; slice < 8; slice++) begin : g_slice
-      logic gated_clk;
+      logic        gated_clk;
+      logic [15:0] data;
 
       s3d_clock_gate u_gate (
         .clk         (clk),
@@ -112,10 +111,12 @@ module s3d_plane_dma (
 
       always_ff @(posedge gated_clk) begin
         if (rst)
-          slot_data[slot][16*slice +: 16] <= '0;
+          data <= '0;
         else
-          slot_data[slot][16*slice +: 16] <= port_data[16*slice +: 16];
+          data <= port_data[16*slice +: 16];
       end
+
+      assign slot_data[slot][16*slice +: 16] = data;
     end
   end
 
@@ -123,9 +124,7 @@ module s3d_plane_dma (
   // A beat waits at the head while its plane's back buffer is complete.
   // A swap only happens on a complete buffer, so it never meets a write
   // of the same plane.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [7:0] beat [2];                 // one gated clock per plane
-  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0] beat [2];                 // wires from the counters' registers
   logic [1:0] beat_step;
 
   always_ff @(posedge clk) begin
@@ -144,7 +143,8 @@ module s3d_plane_dma (
 
   // BEAT COUNTERS
   for (genvar plane = 0; plane < 2; plane++) begin : g_beat
-    logic gated_clk;
+    logic       gated_clk;
+    logic [7:0] position;
 
     assign beat_step[plane] = ~swap[plane] & head_go & (head_plane == plane[0]);
 
@@ -157,12 +157,14 @@ module s3d_plane_dma (
 
     always_ff @(posedge gated_clk) begin
       if (rst)
-        beat[plane] <= '0;
+        position <= '0;
       else if (head_last)
-        beat[plane] <= '0;
+        position <= '0;
       else
-        beat[plane] <= beat[plane] + 8'd1;
+        position <= position + 8'd1;
     end
+
+    assign beat[plane] = position;
   end
 
   // WRITE STAGE

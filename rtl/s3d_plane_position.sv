@@ -102,12 +102,11 @@ module s3d_plane_position (
     end
   end
 
-  /* verilator lint_off MULTIDRIVEN */
+  // wires from the range bounds' registers
   logic [11:0] low_half [32];
-  logic [31:0] low_odd;                 // one gated clock per bit
+  logic [31:0] low_odd;
   logic [11:0] high_half [32];
-  logic [31:0] high_odd;                // one gated clock per bit
-  /* verilator lint_on MULTIDRIVEN */
+  logic [31:0] high_odd;
   logic [13:0] low_sum [2][2];
   logic [13:0] high_sum [2][2];
 
@@ -130,6 +129,10 @@ module s3d_plane_position (
 
     logic       setup_here;
     logic [1:0] gated_clk;              // low bound, high bound
+    logic [11:0] low;
+    logic        low_bit;
+    logic [11:0] high;
+    logic        high_bit;
 
     assign setup_here = setup_valid & (setup_index == 3'(REGION));
 
@@ -149,23 +152,28 @@ module s3d_plane_position (
 
     always_ff @(posedge gated_clk[0]) begin
       if (rst) begin
-        low_half[range] <= '0;
-        low_odd[range] <= 1'b0;
+        low <= '0;
+        low_bit <= 1'b0;
       end else begin
-        low_half[range] <= half_bound(low_sum[EYE][KIND]);
-        low_odd[range] <= low_sum[EYE][KIND][0];
+        low <= half_bound(low_sum[EYE][KIND]);
+        low_bit <= low_sum[EYE][KIND][0];
       end
     end
 
     always_ff @(posedge gated_clk[1]) begin
       if (rst) begin
-        high_half[range] <= '0;
-        high_odd[range] <= 1'b0;
+        high <= '0;
+        high_bit <= 1'b0;
       end else begin
-        high_half[range] <= half_bound(high_sum[EYE][KIND]);
-        high_odd[range] <= high_sum[EYE][KIND][0];
+        high <= half_bound(high_sum[EYE][KIND]);
+        high_bit <= high_sum[EYE][KIND][0];
       end
     end
+
+    assign low_half[range] = low;
+    assign low_odd[range] = low_bit;
+    assign high_half[range] = high;
+    assign high_odd[range] = high_bit;
   end
 
   always_ff @(posedge clk) begin

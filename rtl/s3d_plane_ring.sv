@@ -40,14 +40,16 @@ module s3d_plane_ring #(
 
   // SLOTS
   // One gate per slot, open on the reset and on a write of that slot.
-  /* verilator lint_off MULTIDRIVEN */
+  // Each slot is a register of its own generate block, read through
+  // these wires.
   logic [7:0]  slot_index [BLOCKS][16];
-  logic [15:0] slot_shown [BLOCKS];     // one gated clock per bit
-  /* verilator lint_on MULTIDRIVEN */
+  logic [15:0] slot_shown [BLOCKS];
 
   for (genvar block = 0; block < BLOCKS; block++) begin : g_block
     for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-      logic gated_clk;
+      logic       gated_clk;
+      logic [7:0] index;
+      logic       shown;
 
       s3d_clock_gate u_gate (
         .clk         (clk),
@@ -58,13 +60,16 @@ module s3d_plane_ring #(
 
       always_ff @(posedge gated_clk) begin
         if (rst) begin
-          slot_index[block][lane] <= '0;
-          slot_shown[block][lane] <= 1'b0;
+          index <= '0;
+          shown <= 1'b0;
         end else begin
-          slot_index[block][lane] <= write_word[8*lane +: 8];
-          slot_shown[block][lane] <= write_shown;
+          index <= write_word[8*lane +: 8];
+          shown <= write_shown;
         end
       end
+
+      assign slot_index[block][lane] = index;
+      assign slot_shown[block][lane] = shown;
     end
   end
 

@@ -121,9 +121,7 @@ module s3d_plane_runs (
   // slot and the second into the next. The position pipeline is held by a
   // register of space, which is one cycle late, so space leaves room for
   // two cycles of runs beyond those already emitted.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [16:0] entry [8];               // two gated clocks per entry
-  /* verilator lint_on MULTIDRIVEN */
+  logic [16:0] entry [8];               // wires from the entries' registers
   logic [2:0]  write_pointer;
   logic [2:0]  write_next;
   logic [2:0]  read_pointer;
@@ -157,6 +155,8 @@ module s3d_plane_runs (
     logic        second_here;
     logic [16:0] value;
     logic [1:0]  gated_clk;
+    logic [16:8] held_high;
+    logic [7:0]  held_low;
 
     assign first_here = (first_valid | second_valid) & (write_pointer == 3'(slot));
     assign second_here = first_valid & second_valid & (write_next == 3'(slot));
@@ -178,17 +178,19 @@ module s3d_plane_runs (
 
     always_ff @(posedge gated_clk[1]) begin
       if (rst)
-        entry[slot][16:8] <= '0;
+        held_high <= '0;
       else
-        entry[slot][16:8] <= value[16:8];
+        held_high <= value[16:8];
     end
 
     always_ff @(posedge gated_clk[0]) begin
       if (rst)
-        entry[slot][7:0] <= '0;
+        held_low <= '0;
       else
-        entry[slot][7:0] <= value[7:0];
+        held_low <= value[7:0];
     end
+
+    assign entry[slot] = {held_high, held_low};
   end
 
   assign space = count + 4'(pushes) <= 4'd4;
