@@ -13,7 +13,8 @@ if {[lindex $argv 0] eq "libraries"} {
 # crossing checks. An x that the RTL reads past an array's end may take any
 # value.
 # Two netlists of one synthesis script pair their registers by name, so
-# they need no hints and no reference.
+# they need no hints and no reference; tools/previous_names.py first gives
+# the release netlist's per-entry registers their previous release's names.
 set netlists [expr {[lindex $argv 0] eq "netlists"}]
 puts "input_paths:"
 if {$netlists} {

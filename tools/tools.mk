@@ -92,6 +92,7 @@ $(call prove_rtl,$(2)/previous,$(2)/synth_previous,$(2)/rtl_previous)
 mkdir -p $(2)/netlists/in
 cp $(2)/synth_previous/$(DESIGN_TOP).v $(2)/netlists/in/previous.v
 cp $(2)/synth_release/$(DESIGN_TOP).v $(2)/netlists/in/netlist.v
+python3 tools/previous_names.py $(2)/netlists/in/netlist.v > $(2)/netlists/names.log
 tclsh tools/equivalence_job.tcl netlists > $(2)/netlists/job.yaml
 $(call run_job,$(2)/netlists)
 $(call prove_rtl,$(1),$(2)/synth_release,$(2)/rtl_release)
