@@ -1049,3 +1049,15 @@ the requirements' clock gating asks for and which synthesis could not
 infer (run r12). The function, the top's ports, the reset bypass and the
 testbench stay as they were, and the new RTL is proved equivalent to
 release 1.0's. The RTL is frozen again at commit 586e13a.
+
+The sign-off RTL check then failed on that text (run r20f): its reader
+takes an array whose entries are written under clocks of their own (the
+index ring slots, run queue entries, colour slots, DMA slots and beat
+counters, range bounds, region bases, early-result flags and smoothed
+depths) as one memory with write ports on several clocks, which it cannot
+map to registers. The freeze was lifted once more for that reason alone:
+each such entry is now a register of its own generate block, and the array
+is a set of wires read from them. Only register names change; the gates,
+their enables and the function do not, and the RTL is proved equivalent to
+release 1.0's again (run r21). The RTL is frozen again at commit
+d9413e5.
