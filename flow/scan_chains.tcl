@@ -315,7 +315,10 @@ proc serpentine {cells band direction} {
 
 # No chain ends on a synchronizer's first stage: scan_out would be a second
 # load on that stage's output, one that no case analysis removes, and the
-# crossing check rejects it. The nearest other cell goes last instead.
+# crossing check rejects it. No chain ends on a ring flop either: in func
+# and capture scan_out is timed against pclk, so a ring flop there is a
+# crossing from ring_clk to an output that no scheme covers. The nearest
+# other cell goes last instead.
 # No chain starts on a ring flop either. Its scan_in path is a crossing to
 # ring_clk in func, bounded to one pclk period from the port budget, and in
 # shift the ring tree's later arrival asks hold delay on that same path. The
@@ -338,11 +341,12 @@ for {set group 0} {$group < $group_count} {incr group} {
       [serpentine [lrange $strip 0 [expr {$half - 1}]] $band increasing] \
       [serpentine [lrange $strip $half end] $band decreasing]]
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [string match $first_stage [[lindex $order $last 0] getName]]} {
+    while {$last >= 0 && ([string match $first_stage [[lindex $order $last 0] getName]]
+                          || [dict exists $ring_flops [lindex $order $last 0]])} {
       incr last -1
     }
     if {$last < 0} {
-      error "chain $chain holds synchronizer first stages alone"
+      error "chain $chain holds synchronizer first stages and ring flops alone"
     }
     set cell [lindex $order $last]
     set order [lreplace $order $last $last]
