@@ -378,7 +378,8 @@ set highest_x [expr {$keepout_left - round(4.0 * $dbu)}]
 
 # A chain end can share a column with another chain's end or with a ring
 # port on the south edge, so a scan port steps east by 1 um until it is
-# clear of them.
+# clear of them. Past the last column before the keep-out it steps west
+# from its own column instead.
 set port_step [expr {round(1.0 * $dbu)}]
 set moved_ports {}
 foreach bterm [$block getBTerms] {
@@ -400,9 +401,18 @@ proc move_port {block name x} {
   set box [lindex [$pin getBoxes] 0]
   set layer [[$box getTechLayer] getName]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {max($::lowest_x, min($::highest_x, $x))}]
+  set start [expr {max($::lowest_x, min($::highest_x, $x))}]
+  set x $start
+  set step $::port_step
   while {[llength [lmap used $::moved_ports { expr {abs($used - $x) < $::port_step ? 1 : [continue]} }]]} {
-    set x [expr {$x + $::port_step}]
+    set x [expr {$x + $step}]
+    if {$x > $::highest_x} {
+      set step [expr {-$::port_step}]
+      set x [expr {$start + $step}]
+    }
+    if {$x < $::lowest_x} {
+      error "no free column on the south edge for $name"
+    }
   }
   lappend ::moved_ports $x
   place_pin -pin_name $name -layer $layer \
