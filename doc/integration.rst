@@ -16,32 +16,36 @@ says otherwise. r16, the clean build of release 1.0, gave the same
 layout and the same figures.
 
 Release 1.1 keeps the footprint, pins, power grid, clocks, modes and
-views of release 1.0. What changes for the SoC, from run r20f:
+views of release 1.0. What changes for the SoC, from run r21d:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (r15, r16)
-     - release 1.1 (r20f)
+     - release 1.1 (r21d)
    * - power at the workload, typical corner (est.)
      - 82.5 mW
-     - 74.7 mW
+     - 76.2 mW
    * - power in use, 0.54 x busy + 0.46 x idle (est.)
      - 70.9 mW
-     - 63.1 mW
+     - 64.3 mW
    * - register clock gates and copies
      - 441 inferred, 227 copies
-     - 441 inferred, 605 instanced, 380 copies
+     - 441 inferred, 605 instanced, 385 copies
    * - shift groups' spacing, SS / FF
      - 1.150 / 1.195 ns
-     - 1.144 / 1.196 ns
+     - 1.139 / 1.194 ns
    * - spread inside a group, SS / FF
      - 26.3 / 14.5 ps
-     - 25.4 / 18.5 ps
+     - 28.2 / 18.7 ps
    * - chain order
      - by location
      - by clock tree after the tree stage (see Chains and stagger)
+   * - scan ports on the south edge
+     - below each chain's end
+     - below each chain's end, clear of the keep-out; no chain starts or
+       ends on a ring flop
 
 The tables below keep release 1.0's figures where release 1.1's were not
 measured again.
@@ -414,7 +418,9 @@ of the two reset synchronisers are not scan flops and lie on no chain.
 After the clock trees are built, each chain's flops between its first and
 last are stitched in the order of the group's tree, latest-clocked branch
 first, so the order inside a chain follows the clock tree rather than the
-location alone. The tester takes the order from the chain description.
+location alone. The tester takes the order from the chain description. No
+chain starts or ends on a ring flop, so in func and capture the scan ports
+meet only pclk flops.
 
 The chain description (``peony_s3d.chains.json``) is written from the
 routed layout by tracing each chain from ``scan_in[i]`` to

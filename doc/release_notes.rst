@@ -6,7 +6,8 @@ Release 1.1
 
 Release 1.1 keeps release 1.0's function, ports, reset bypass, testbench
 and hand-off views, and changes how the registers are clocked and how the
-chains are ordered. Its RTL is frozen at 586e13a.
+chains are ordered. Its RTL is frozen at d9413e5, and its design, flow,
+constraints and checks are those of commit b64a601.
 
 * Register banks with a synchronous reset and an enable that pay for a
   gate are clocked through gates instanced in their units' RTL: 605 gates
@@ -15,7 +16,8 @@ chains are ordered. Its RTL is frozen at 586e13a.
   to release 1.0's with each gate read as its enable.
 * The layout places every register gate at the centre of its flops, and
   after the clock trees stitches each chain in the order of its tree. Hold
-  repair after the tree stage runs only where an end misses its margin.
+  repair after the tree stage runs only where an end misses its margin. No
+  chain starts or ends on a ring flop.
 * ``make power-use`` measures the power of a busy and an idle window of
   the workload on the routed layout and each gate's duty, and
   ``make hold-buffer-paths`` traces each hold buffer to its path.
@@ -25,33 +27,37 @@ chains are ordered. Its RTL is frozen at 586e13a.
 
    * - figure
      - release 1.0 (r16, r18)
-     - release 1.1 (r20f)
+     - release 1.1 (r21d)
    * - power in use, 0.54 x busy + 0.46 x idle (est.)
      - 70.93 mW
-     - 63.12 mW
+     - 64.25 mW
    * - power at the workload, sign-off (est.)
      - 82.55 mW
-     - 74.69 mW
+     - 76.19 mW
    * - placed standard cells
      - 90,262
-     - 74,604
+     - 76,859
    * - hold buffers, share of cell area
      - 4.04%
-     - 1.95%
+     - 2.47%
    * - clock gates and copies
      - 686
-     - 1,444
+     - 1,449
+   * - setup at SS, func and capture / hold at FF
+     - +26.0 / +7.0 ps
+     - +74.2 / +5.7 ps
 
-Release 1.1 is not signed off yet. Its figures come from run r20f, the
-flow of commit ac35530 and a whole sign-off run on that build, with the
-project's checks beside it. That run ended SIGNOFF FAIL on two checks,
-``rtl`` and ``record`` (27 passed), and every project check passed; both
-stand in ``signoff/pending`` with their cause. ``make signoff`` from a
-clean checkout and the release bars (``--release``) are still to be run.
+Release 1.1 is not signed off yet. ``make signoff`` from a clean checkout
+of b64a601 ended SIGNOFF PASS (run r21d), but the project's clock slew
+check failed on that layout at SS, with two clock tree pins at up to
+62.4 ps against the 60 ps limit. Commit 3090c1a repairs such branches in
+the ECO stage; a clean ``make signoff`` of it and the release bars
+(``--release``) are still to be run. The figures above come from r21d.
 
 The chain order inside each chain has changed, so a tester must take the
-new chain description; the ports and groups are as in release 1.0. The
-power figures rest on the SRAM power estimates.
+new chain description; the ports and groups are as in release 1.0, and
+the scan ports' places on the south edge follow the chain ends. The power
+figures rest on the SRAM power estimates.
 
 Release 1.0
 -----------

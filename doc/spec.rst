@@ -707,9 +707,10 @@ every chain. There are 16 chains, four in each of four groups, with lengths
 that differ by at most one. Groups are made by location after global
 placement, and the ring domain falls in group 3. A clock gate joins the
 group of its place with all its flops. Chains are stitched by location
-inside their group, never end on a synchroniser's first stage and never
-start on a ring flop, whose scan input path is a crossing to ring_clk in
-func.
+inside their group, never end on a synchroniser's first stage, and never
+start or end on a ring flop, whose scan input or output path would be a
+crossing between ring_clk and pclk in func. Each scan port sits on the
+south edge below its chain's end, clear of the keep-out.
 Once the clock trees are built, and before hold repair, each chain is
 stitched again in the order of its group's tree: the branches below each
 tree node one after the other, the latest-clocked branch first (by early

@@ -371,3 +371,63 @@ A dash means the stage did not produce the figure.
      - 51 edges over adjusted capacity, none full
      - 0
      - r20_release_1_1_layout.rst
+   * - r21a
+     - de4ff0e
+     - make signoff, sign-off stopped (crossings: chains ending on ring flops)
+     - 48
+     - -
+     - -
+     - +21.5 (flow)
+     - 0
+     - +5.5 (FF, flow)
+     - -
+     - 0
+     - r21_release_1_1_signoff.rst
+   * - r21b
+     - 58c34fb
+     - make signoff, SIGNOFF PASS; check_lef_abstract failed
+     - 48
+     - 77,002 (+14 macros)
+     - 14,682
+     - +86.8 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - 135 edges over adjusted capacity, none full
+     - 0
+     - r21_release_1_1_signoff.rst
+   * - r21c
+     - 58c34fb (r21b's build)
+     - release run, stopped after 26 minutes
+     - 48
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r21_release_1_1_signoff.rst
+   * - r21d
+     - b64a601
+     - make signoff, SIGNOFF PASS; check_clock_slew failed at SS
+     - 48
+     - 76,859 (+14 macros)
+     - 14,667
+     - +76.0 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - 136 edges over adjusted capacity, none full
+     - 0
+     - r21_release_1_1_signoff.rst
+   * - r21e
+     - 3090c1a (r21d's routed database)
+     - ECO stage only, scratch build; check_clock_slew in func
+     - 48
+     - -
+     - -
+     - +75.5 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - -
+     - -
+     - r21_release_1_1_signoff.rst

@@ -11,9 +11,9 @@ staggered-clock scan, and signed off as one flat level, `peony_s3d`, in
 three modes (func, shift, capture). Being one flat level, its own sign-off
 timing is the flat timing.
 
-![routed layout](runs/r20_routed.png)
+![routed layout](runs/r21_routed.png)
 
-The routed layout of release 1.1 (run r20f).
+The routed layout of release 1.1 (run r21d).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
@@ -25,7 +25,7 @@ and their records are in [runs/](runs/runs.rst).
 | release | commit | status | setup SS (func, capture / shift) | hold FF | power at the workload / in use (est.) | placed cells | hold buffers |
 |---|---|---|---|---|---|---|---|
 | 1.0 | d820cda | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r16), `--release` SIGNOFF PASS (r17) | +26.0 / +251.0 ps | +7.0 ps | 82.5 / 70.93 mW | 90,262 | 4.04% |
-| 1.1 | ac35530 (design and flow) | **not signed off**: the sign-off run of r20f failed on `rtl` and `record` only (27 passed); no clean `make signoff` or `--release` run yet | +31.1 / +285.8 ps | +6.9 ps | 74.69 / 63.12 mW | 74,604 | 1.95% |
+| 1.1 | b64a601 | **not signed off**: `make signoff` from a clean checkout ended SIGNOFF PASS (r21d), but the project's clock slew check failed at SS (2 pins at up to 62.4 ps, limit 60 ps); `--release` not run | +74.2 / +313.8 ps | +5.7 ps | 76.19 / 64.25 mW | 76,859 | 2.47% |
 
 Release 1.0 is rebuilt from commit d820cda with `make signoff`; its
 release notes and run records (r16, r17) stay as they were.
@@ -39,67 +39,83 @@ are ordered:
 - the register banks with a synchronous reset and an enable that pay for
   a gate have clock gates instanced in their units' RTL (605 gates over
   7,011 bits, at most 16 flops a gate), with release 1.0's 441 inferred
-  gates kept; the RTL freeze was lifted for this change and set again at
-  586e13a, and `make equivalence-previous` proves the new RTL equivalent
-  to release 1.0's (specification, Clock gating and RTL freeze);
+  gates kept; each entry of an array whose entries have gates of their own
+  is a register of its own generate block; the RTL freeze was lifted for
+  these changes and set again at d9413e5, and `make
+  equivalence-previous` proves the new RTL equivalent to release 1.0's
+  (specification, Clock gating and RTL freeze);
 - after the clock trees the chains are stitched again in the order of
   the trees, so most links between leaves run from a later-clocked flop to
   an earlier-clocked one, and hold repair after the tree stage runs only
-  where an end misses its margin (runs r19 and r20);
+  where an end misses its margin (runs r19 and r20); no chain ends on a
+  ring flop, and every scan port stays clear of the keep-out (run r21);
 - the average power in use, 0.54 x a busy window plus 0.46 x an idle
-  window of the workload, is measured by `make power-use` (runs r18 and
-  r20).
+  window of the workload, is measured by `make power-use` (runs r18, r20
+  and r21).
 
-**Release 1.1 is not signed off.** Its candidate is this commit; the
-layout figures come from run r20f, the flow of commit ac35530 at 8
-threads (the commits after it change only this file, `doc/`, `runs/` and
-`signoff/pending`). The whole sign-off run of r20f ended SIGNOFF FAIL with 27 checks passed
-and two failed: `rtl`, whose reader leaves the arrays whose entries now
-have gates of their own as memories on several clocks that it cannot
-map, and `record`, since runs/signoff.csv still holds release 1.0's
-figures; both stand in `signoff/pending` with their cause and fix. Every
-project check passed on the same build.
-`make signoff` from a clean checkout of the candidate and `signoff run signoff/peony_s3d.toml
---release` on that build have not been run, and runs/signoff.csv still
-holds release 1.0's figures.
+**Release 1.1 is not signed off.** `make signoff` from a clean checkout of
+b64a601 ended SIGNOFF PASS, and runs/signoff.csv was recorded from it (run
+r21d), but one of the project's own checks failed on that layout: two
+clock tree pins see 62.4 ps of slew at SS against the 60 ps limit, the
+inputs of leaf buffers on one branch of pclk's tree. The layout before it
+(r21b) passed that check and failed another (a scan port on the
+keep-out's edge, mended in b64a601). `signoff run signoff/peony_s3d.toml
+--release` has not been run on r21d's build. The figures below come from
+r21d, the flow of b64a601 at 8 threads. The commits after it change this
+file, `doc/`, `runs/`, `signoff/pending` and, in 3090c1a, the ECO stage
+(the clock slew repair of r21e, not yet through a whole run).
 
 | target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode; release 1.1: setup at least +20 ps at SS in func and capture | setup +31.1 ps (func and capture), +285.8 ps (shift) at SS; +215.3 / +639.2 ps at FF (est.) | r20f, sign-off timing |
-| hold clean at FF and SS, every mode; release 1.1: at least +5 ps at FF | hold +6.9 ps (FF), +21.1 ps (SS), every mode (est.) | r20f, sign-off timing |
-| release 1.1: power in use (0.54 x busy + 0.46 x idle) at least 3% below release 1.0's 70.93 mW | 63.12 mW, 11.0% below (est.) | r20f, make power-use |
-| release 1.1: power at the workload not above release 1.0's 82.5 mW | 74.69 mW (est.) | r20f, sign-off power |
-| release 1.1: placed standard cells below release 1.0's 90,262 | 74,604 and 14 macros (synthesis 63,235) | r20f, scripts/size_breakdown.py |
-| release 1.1: hold buffers at most 2.5% of cell area (and under 8%) | 1.95% (3,422 cells) | r20f, check_hold_buffers |
-| the RTL equivalent to release 1.0's, gates read as enables | three proofs EQUIVALENT, exit 0; a gate missing a clear fails | make equivalence-previous |
-| every clock tree pin within 60 ps, every mode at SS and FF | 54.2 ps (SS), 36.0 ps (FF) | r20f, check_clock_slew |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.144 ns (SS) and 1.196 ns (FF) apart, groups within 25.4 and 18.5 ps | r20f, check_stagger |
-| SLVT at most 25% of cells | 5.2% | r20f, check_vt |
-| static IR in shift at most 3% | VDD 0.20%, VSS 0.19% at 19.5 mW (est.) | r20f, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1,300 to 1,301 cells, 62,609 bits, no mismatch | r20f, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r20f, check_reset_x |
-| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | all pass; models within 0.8 ps | r20f |
-| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r20f |
-| one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (RTL bench) | r20 |
+| pclk 1.1 GHz at SS, every mode; release 1.1: setup at least +20 ps at SS in func and capture | setup +74.2 ps (func and capture), +313.8 ps (shift) at SS; +242.7 / +643.0 ps at FF (est.) | r21d, sign-off timing |
+| hold clean at FF and SS, every mode; release 1.1: at least +5 ps at FF | hold +5.7 ps (FF), +20.4 ps (SS), every mode (est.) | r21d, sign-off timing |
+| release 1.1: power in use (0.54 x busy + 0.46 x idle) at least 3% below release 1.0's 70.93 mW | 64.25 mW, 9.4% below (est.) | r21d, make power-use |
+| release 1.1: power at the workload not above release 1.0's 82.5 mW | 76.19 mW (est.) | r21d, sign-off power |
+| release 1.1: placed standard cells below release 1.0's 90,262 | 76,859 and 14 macros (synthesis 63,235) | r21d, scripts/size_breakdown.py |
+| release 1.1: hold buffers at most 2.5% of cell area (and under 8%) | 2.47% (4,255 cells) | r21d, check_hold_buffers |
+| the RTL equivalent to release 1.0's, gates read as enables | three proofs EQUIVALENT, exit 0; a gate missing a clear fails | r21, make equivalence-previous |
+| every clock tree pin within 60 ps, every mode at SS and FF | **missed** at SS: 2 pins over, worst 62.4 ps in every mode; 41.9 ps at FF (r21b: 55.5 / 36.0 ps) | r21d, check_clock_slew |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.139 ns (SS) and 1.194 ns (FF) apart, groups within 28.2 and 18.7 ps | r21d, check_stagger |
+| SLVT at most 25% of cells | 7.0% | r21d, check_vt |
+| static IR in shift at most 3% | VDD 0.20%, VSS 0.21% at 20.429 mW (est.) | r21d, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1300 to 1301 cells, 62609 bits, 0 mismatches | r21d, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r21d, check_reset_x |
+| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | LEF abstract PASS; chain description PASS; 6 of 6 timing models pass, within 0.8 ps | r21d |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r21d |
+| one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (sign-off bench) | r21d |
 
 Open:
 
-- the ready inputs' setup margin, +31.1 ps for wb_l_ready (the least of
-  any func path), whose cause r13 gives; listed in `signoff/pending`;
+- the clock slew of r21d: two pins are over 60 ps at SS, the worst
+  62.4 ps at the input of clkbuf_leaf_105__022861_, one of ten BUFx12f
+  leaf buffers that one BUFx12f drives on the branch net
+  clknet_5_16__f__022861_ (55.5 ps on the same pin in r21b); commit
+  3090c1a repairs such branches in the ECO stage, which on r21d's routed
+  database brought the worst pin to 53.6 ps (r21e), but a clean `make
+  signoff` of it is still to be run (`signoff/pending`,
+  clock_slew_leaf_inputs);
+- the release bars: `signoff run signoff/peony_s3d.toml --release` on
+  r21d's build;
+- the ready inputs' setup margin, listed in `signoff/pending`: +87.3 ps
+  in r21d against +31.1 ps in r20f, where it was the least of any func
+  path; the hold delay that r13 gives as its cause stands, and why the
+  r21 layouts left these paths more margin was not traced;
 - about 3,300 register bits with a synchronous reset keep hold
   multiplexers (the blend and pack stages and other banks that load in
   nearly every workload cycle, and banks under 8 bits), although the
   measured figures say that their idle saving would pay; listed in
   `signoff/pending`;
-- with the layout's copies counted, 38 gates (478 bits) save less than
-  three times their cost, though each saves more than it costs (r20);
-- the SRAM inputs fed from gated flops take 1,430 hold buffers (0.83% of
-  cell area), which r20 traces to the gate's stage in the clock path;
-- the RTL check cannot read the gated arrays, and runs/signoff.csv is to
-  be recorded again from release 1.1's clean run (`signoff/pending`,
-  `rtl` and `record`);
-- six mutants of the new RTL survive the bench (within the sign-off bars;
-  r20 lists them); the testbench is locked, so no better test was added.
+- hold buffers are 2.47% of cell area, 0.03 points under the release
+  target; they rose from r20f's 1.95% with the same gates and flow, and
+  the cause was not traced (r21); the SRAM inputs fed from gated flops
+  take 1,495 of them (0.86% of cell area), which r20 traces to the gate's
+  stage in the clock path;
+- with the layout's copies counted, 76 gates (962 bits) save less than
+  three times their cost, though each saves more than it costs (r21d);
+- Three mutants of the new RTL survive the bench in r21d (101, 105, 107, within the sign-off bars; the record lists them); the testbench is locked, so no better test was added;
+- the CI dry run (`bash .ci/run` in a fresh clone with an empty HOME,
+  796 s) ran on de4ff0e; the commits after it change the scan and ECO
+  stages, which CI does not reach, and documents.
 
 ## Using the repository
 
