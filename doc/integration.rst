@@ -16,14 +16,15 @@ says otherwise. r16, the clean build of release 1.0, gave the same
 layout and the same figures.
 
 Release 1.1 keeps the footprint, pins, power grid, clocks, modes and
-views of release 1.0. What changes for the SoC, from run r21d:
+views of release 1.0. What changes for the SoC, from run r22a (the clean
+build of release 1.1):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (r15, r16)
-     - release 1.1 (r21d)
+     - release 1.1 (r22a)
    * - power at the workload, typical corner (est.)
      - 82.5 mW
      - 76.2 mW
@@ -35,10 +36,10 @@ views of release 1.0. What changes for the SoC, from run r21d:
      - 441 inferred, 605 instanced, 385 copies
    * - shift groups' spacing, SS / FF
      - 1.150 / 1.195 ns
-     - 1.139 / 1.194 ns
+     - 1.139 / 1.195 ns
    * - spread inside a group, SS / FF
      - 26.3 / 14.5 ps
-     - 28.2 / 18.7 ps
+     - 28.2 / 18.0 ps
    * - chain order
      - by location
      - by clock tree after the tree stage (see Chains and stagger)

@@ -7,7 +7,7 @@ Release 1.1
 Release 1.1 keeps release 1.0's function, ports, reset bypass, testbench
 and hand-off views, and changes how the registers are clocked and how the
 chains are ordered. Its RTL is frozen at d9413e5, and its design, flow,
-constraints and checks are those of commit b64a601.
+constraints and checks are those of commit 4ee5fae.
 
 * Register banks with a synchronous reset and an enable that pay for a
   gate are clocked through gates instanced in their units' RTL: 605 gates
@@ -18,6 +18,8 @@ constraints and checks are those of commit b64a601.
   after the clock trees stitches each chain in the order of its tree. Hold
   repair after the tree stage runs only where an end misses its margin. No
   chain starts or ends on a ring flop.
+* The ECO stage makes a clock tree buffer one drive stronger where its
+  routed branch gives a load pin over 56 ps of slew.
 * ``make power-use`` measures the power of a busy and an idle window of
   the workload on the routed layout and each gate's duty, and
   ``make hold-buffer-paths`` traces each hold buffer to its path.
@@ -27,13 +29,13 @@ constraints and checks are those of commit b64a601.
 
    * - figure
      - release 1.0 (r16, r18)
-     - release 1.1 (r21d)
+     - release 1.1 (r22a)
    * - power in use, 0.54 x busy + 0.46 x idle (est.)
      - 70.93 mW
      - 64.25 mW
    * - power at the workload, sign-off (est.)
      - 82.55 mW
-     - 76.19 mW
+     - 76.20 mW
    * - placed standard cells
      - 90,262
      - 76,859
@@ -45,14 +47,14 @@ constraints and checks are those of commit b64a601.
      - 1,449
    * - setup at SS, func and capture / hold at FF
      - +26.0 / +7.0 ps
-     - +74.2 / +5.7 ps
+     - +73.4 / +5.7 ps
 
-Release 1.1 is not signed off yet. ``make signoff`` from a clean checkout
-of b64a601 ended SIGNOFF PASS (run r21d), but the project's clock slew
-check failed on that layout at SS, with two clock tree pins at up to
-62.4 ps against the 60 ps limit. Commit 3090c1a repairs such branches in
-the ECO stage; a clean ``make signoff`` of it and the release bars
-(``--release``) are still to be run. The figures above come from r21d.
+Release 1.1 is signed off. ``make signoff`` from a clean checkout of
+4ee5fae ended SIGNOFF PASS, and every one of the project's own checks
+passed after it (run r22a). ``signoff run signoff/peony_s3d.toml
+--release`` on that build then ended SIGNOFF PASS as well (run r22b). The
+figures above come from r22a; the README gives them against the targets,
+and the run record of r22 gives every result line.
 
 The chain order inside each chain has changed, so a tester must take the
 new chain description; the ports and groups are as in release 1.0, and

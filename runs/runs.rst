@@ -431,3 +431,27 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - r21_release_1_1_signoff.rst
+   * - r22a
+     - 4ee5fae
+     - make signoff, SIGNOFF PASS; every project check passed
+     - 48
+     - 76,859 (+14 macros)
+     - 14,667
+     - +75.5 (flow)
+     - 0
+     - +5.8 (FF, flow)
+     - 136 edges over adjusted capacity, none full
+     - 0
+     - r22_release_1_1_signed_off.rst
+   * - r22b
+     - 4ee5fae (r22a's build)
+     - release run, SIGNOFF PASS (record 18 of 18)
+     - 48
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r22_release_1_1_signed_off.rst
