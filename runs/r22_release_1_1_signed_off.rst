@@ -226,6 +226,43 @@ The layout against release 1.0 and r21d
      - 0.20 / 0.21%
      - 0.20 / 0.21%
 
+Shift clock arrivals by group, from check_stagger on r22a (spacing is to
+the next group, group 3 to group 0 across the cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - SS mean / spread
+     - SS spacing
+     - FF mean / spread
+     - FF spacing
+   * - 0
+     - 5,206
+     - 489.1 / 23.6 ps
+     - 1.139 ns
+     - 261.1 / 15.3 ps
+     - 1.195 ns
+   * - 1
+     - 5,204
+     - 1729.3 / 25.8 ps
+     - 1.157 ns
+     - 1509.8 / 18.0 ps
+     - 1.201 ns
+   * - 2
+     - 5,204
+     - 2985.9 / 28.2 ps
+     - 1.158 ns
+     - 2766.0 / 16.3 ps
+     - 1.196 ns
+   * - 3
+     - 5,205
+     - 4242.7 / 13.2 ps
+     - 1.152 ns
+     - 4012.1 / 9.4 ps
+     - 1.199 ns
+
 ``make hold-buffer-paths`` on r22a's build gave the same counts by end,
 start and clock nets as r21d (run r21): 1,495 buffers before SRAM inputs
 fed from gated flops, 1,322 on functional paths between gated leaves,

@@ -1,5 +1,9 @@
 # Peony-S3D
 
+**Release 1.1, commit 4ee5fae: signed off** (runs r22a and r22b; the
+figures below come from r22a). Release 1.0 (d820cda) stays in the table
+of releases.
+
 Peony-S3D is the stereo format packer and subtitle depth placer of a 3D TV
 SoC. It takes the left and right eye of 3840-pixel video at one pixel per
 eye per cycle, measures how near the video lies under up to eight subtitle
