@@ -95,9 +95,11 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
-# Configuration and palette writes reach pclk by a toggle handshake whose
-# data is held until the synchronized toggle is seen. Bound the data and the
-# toggle to one pclk period, so the data settles before the toggle arrives.
+# Configuration and palette writes reach pclk by a four-phase handshake
+# whose data is held until the synchronized request is seen, and the ring
+# reset reaches the handshake flops through a synchronizer. Bound the data,
+# the request and the reset to one pclk period, so the data settles before
+# the request arrives.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pclk]
 # Hold has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pclk]

@@ -163,6 +163,7 @@ module peony_s3d #(
   s3d_config u_config (
     .clk               (clk),
     .rst               (rst),
+    .ring_rst          (ring_rst),
     .scan_en           (scan_en),
     .write_req         (write_req),
     .write_address     (write_address),

@@ -2,6 +2,7 @@
 module s3d_config (
   input  logic         clk,
   input  logic         rst,
+  input  logic         ring_rst,      // ring domain reset, synchronised here
   input  logic         scan_en,
 
   input  logic         write_req,
@@ -47,9 +48,13 @@ module s3d_config (
   output logic         sync_clear
 );
 
+  logic         handshake_rst;   // ring reset on this clock
   logic         write_req_sync;
   logic         write_take;
-  logic         write_valid;     // taken word in the registers below
+  logic         write_taken;     // taken in the last cycle, written now
+  logic         write_again;     // owed word written now
+  logic         write_replay;    // taken word owed to the pending bank
+  logic         write_valid;     // pending bank written from the taken word
   logic [15:0]  taken_address;
   logic [7:0]   taken_data;
   /* verilator lint_off MULTIDRIVEN */
@@ -82,6 +87,17 @@ module s3d_config (
   logic [7:0]   waiting_errors;
   logic [7:0]   waiting_frames;
 
+  // HANDSHAKE RESET
+  // The flops of both handshakes on this side are cleared by the ring
+  // reset, not by a pclk reset, so that a pclk reset never cuts a transfer
+  // and the ring side never sees a request or an acknowledge that belongs
+  // to no transfer.
+  s3d_sync u_ring_rst_sync (
+    .clk (clk),
+    .d   (ring_rst),
+    .q   (handshake_rst)
+  );
+
   // WRITE HANDSHAKE
   s3d_sync u_write_req_sync (
     .clk (clk),
@@ -89,18 +105,25 @@ module s3d_config (
     .q   (write_req_sync)
   );
 
-  // The held word is taken on a request that has not been acknowledged.
-  // The acknowledge rises with the write itself, so a reset that cuts the
-  // write also holds back the acknowledge and the word is taken again.
-  assign write_take = write_req_sync && !write_ack && !write_valid;
+  // A request is taken outside a pclk reset, once the last word has been
+  // written. The acknowledge rises with the write to the pending bank.
+  // A pclk reset that comes while the acknowledge is high, or in the cycle
+  // of the write, may follow the ring side's last look at the handshake,
+  // so the taken word is written again after the reset.
+  assign write_take = write_req_sync && !write_ack && !write_taken && !write_replay && !write_again && !pal_we && !rst;
+  assign write_valid = write_taken || write_again;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
+    if (handshake_rst) begin
+      write_taken <= 1'b0;
+      write_again <= 1'b0;
+      write_replay <= 1'b0;
       write_ack <= 1'b0;
     end else begin
-      write_valid <= write_take;
-      if (write_valid)
+      write_taken <= write_take;
+      write_again <= write_replay && !rst;
+      write_replay <= rst && (write_replay || write_valid || write_ack);
+      if (write_taken)
         write_ack <= 1'b1;
       else if (!write_req_sync)
         write_ack <= 1'b0;
@@ -114,7 +137,7 @@ module s3d_config (
   logic taken_low_clk;
   logic taken_high_clk;
 
-  assign taken_enable = rst | write_take;
+  assign taken_enable = write_take;
 
   s3d_clock_gate u_gate_taken_address (
     .clk         (clk),
@@ -137,30 +160,19 @@ module s3d_config (
     .gclk        (taken_high_clk)
   );
 
+  // The taken word has no reset: a pclk reset may owe it to the pending
+  // bank, and nothing uses it before its first take.
   always_ff @(posedge taken_address_clk) begin
-    if (rst) begin
-      taken_address <= 16'h0000;
-    end else begin
-      taken_address <= write_address;
-    end
+    taken_address <= write_address;
   end
 
   always_ff @(posedge taken_low_clk) begin
-    if (rst) begin
-      taken_data <= 8'h00;
-      taken_colour[7:0] <= 8'h00;
-    end else begin
-      taken_data <= write_data;
-      taken_colour[7:0] <= write_colour[7:0];
-    end
+    taken_data <= write_data;
+    taken_colour[7:0] <= write_colour[7:0];
   end
 
   always_ff @(posedge taken_high_clk) begin
-    if (rst) begin
-      taken_colour[23:8] <= 16'h0000;
-    end else begin
-      taken_colour[23:8] <= write_colour[23:8];
-    end
+    taken_colour[23:8] <= write_colour[23:8];
   end
 
   // WRITE DECODE
@@ -177,7 +189,7 @@ module s3d_config (
     end
   end
 
-  // The taken word stays put until the next request, well after pal_we.
+  // The taken word stays put until the next take, after pal_we.
   assign pal_sel = taken_address[11:10];
   assign pal_addr = taken_address[9:2];
   assign pal_wdata = {taken_colour, taken_data};
@@ -413,14 +425,14 @@ module s3d_config (
   );
 
   // A new word waits until the acknowledge of the last one has fallen,
-  // which also covers an acknowledge left high by a reset of this side.
-  assign status_start = (status_send || status_waiting) && !status_req && !status_release && !status_ack_sync;
+  // and a boundary in a ring reset until the reset ends.
+  assign status_start = (status_send || status_waiting) && !status_req && !status_release && !status_ack_sync
+                        && !handshake_rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (handshake_rst) begin
       status_req <= 1'b0;
       status_release <= 1'b0;
-      status_waiting <= 1'b0;
     end else begin
       if (status_start)
         status_req <= 1'b1;
@@ -431,7 +443,15 @@ module s3d_config (
         status_release <= 1'b1;
       else if (status_release && !status_ack_sync)
         status_release <= 1'b0;
+    end
+  end
 
+  // A boundary that waits belongs to this side's frames, so a pclk reset
+  // drops it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_waiting <= 1'b0;
+    end else begin
       if (status_start)
         status_waiting <= 1'b0;
       else if (status_send)
@@ -463,8 +483,8 @@ module s3d_config (
     end
   end
 
-  // The held word has no reset. A reset here then cannot change it while
-  // the ring side may still take it, so a cut transfer is whole or lost.
+  // The held word has no reset and changes only when no transfer is in
+  // flight, so the ring side never copies it while it changes.
   always_ff @(posedge clk) begin
     if (status_start) begin
       if (status_send)

@@ -20,9 +20,8 @@ module s3d_ring (
 
   typedef enum logic [1:0] {
     WRITE_IDLE,
-    WRITE_WAIT,      // request held back until the old acknowledge falls
-    WRITE_REQUEST,
-    WRITE_RELEASE
+    WRITE_WAIT,      // request held back until the last acknowledge falls
+    WRITE_REQUEST
   } write_state_t;
 
   logic [7:0]   stage1_data;
@@ -258,6 +257,9 @@ module s3d_ring (
     .q   (write_ack_sync)
   );
 
+  // A handshake ends when this side sees the acknowledge, which the pclk
+  // side raises with the write and holds through a pclk reset. The next
+  // write's request waits until that acknowledge has fallen.
   assign write_busy = write_state != WRITE_IDLE;
   assign write_start = write_now && handshake_hit && !write_busy;
 
@@ -279,15 +281,11 @@ module s3d_ring (
             write_req <= 1'b1;
           end
         end
-        WRITE_REQUEST: begin
+        default: begin
           if (write_ack_sync) begin
-            write_state <= WRITE_RELEASE;
+            write_state <= WRITE_IDLE;
             write_req <= 1'b0;
           end
-        end
-        default: begin
-          if (!write_ack_sync)
-            write_state <= WRITE_IDLE;
         end
       endcase
     end

@@ -112,6 +112,14 @@ scheme = "synchroniser"
 from = ["u_ring.write_req", "u_config.write_ack", "u_config.status_req", "u_ring.status_ack"]
 reason = "request and acknowledge of the configuration and status handshakes"
 
+# The ring reset clears the pclk side of both handshakes through a
+# synchroniser of its own.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_rst_sync.u_stage1"]
+modes = ["func"]
+reason = "ring domain reset into the pclk side of the handshakes"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.write_address", "u_ring.write_data", "u_ring.write_colour", "u_config.status_word"]
