@@ -20,13 +20,22 @@ record() {
   fi
 }
 
+# RTL_DIR runs the benches on another copy of the RTL, for example one taken
+# from an earlier commit with git show.
+rtl=${RTL_DIR:-$root/rtl}
 rtl_files=(
-  "$root/rtl/s3d_sync.sv"
-  "$root/rtl/s3d_config_bank.sv"
-  "$root/rtl/s3d_ring.sv"
-  "$root/rtl/s3d_config.sv"
-  "$root/rtl/s3d_clock_gate.sv"
+  "$rtl/s3d_sync.sv"
+  "$rtl/s3d_config_bank.sv"
+  "$rtl/s3d_ring.sv"
+  "$rtl/s3d_config.sv"
+  "$rtl/s3d_clock_gate.sv"
 )
+
+# An RTL whose pclk side has no ring reset input is benched without that port.
+defines=()
+if ! grep -Eq '^\s*input\s+logic\s+ring_rst\b' "$rtl/s3d_config.sv"; then
+  defines=(+define+CONFIG_WITHOUT_RING_RESET)
+fi
 matches=("$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v)
 cell_models=("${matches[0]}")
 
@@ -42,8 +51,8 @@ done
 # The bench's kit cell models stand in for the reset synchronisers' cells.
 log=$build/verilator_build.log
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
-  -Mdir "$build/verilator" --top-module tb_ring "$here/tb_ring.sv" "${rtl_files[@]}" \
-  "$root/rtl/s3d_reset_sync.sv" "$root/tests/bench/kit_cells.v" > "$log" 2>&1
+  "${defines[@]}" -Mdir "$build/verilator" --top-module tb_ring "$here/tb_ring.sv" "${rtl_files[@]}" \
+  "$rtl/s3d_reset_sync.sv" "$root/tests/bench/kit_cells.v" > "$log" 2>&1
 record $? "tb_ring build" "$log"
 
 # Clock periods and start phase in ps: the specified pair, pairs close to it,
@@ -71,18 +80,50 @@ if [ -x "$build/verilator/Vtb_ring" ]; then
   done
 fi
 
+# The handshake bench sets its own clocks. Seed 1 runs the directed sweeps
+# and a stress; the other seeds run a stress each.
+log=$build/verilator_handshake_build.log
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
+  "${defines[@]}" -Mdir "$build/verilator_handshake" --top-module tb_handshake_reset "$here/tb_handshake_reset.sv" \
+  "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "$root/tests/bench/kit_cells.v" > "$log" 2>&1
+record $? "tb_handshake_reset build" "$log"
+
+runs=(
+  "1 all"
+  "2 stress"
+  "3 stress"
+  "4 stress"
+)
+if [ -x "$build/verilator_handshake/Vtb_handshake_reset" ]; then
+  for run in "${runs[@]}"; do
+    read -r seed test <<< "$run"
+    log=$build/tb_handshake_reset_${test}_${seed}.log
+    "$build/verilator_handshake/Vtb_handshake_reset" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" \
+      +test="$test" +stress_steps=3000 > "$log" 2>&1
+    grep -qx "tb_handshake_reset PASS" "$log"
+    record $? "tb_handshake_reset $test, seed $seed" "$log"
+  done
+fi
+
 # BENCH IN THE FOUR-STATE SIMULATOR
 # SIMULATOR holds the command that compiles and runs a bench from "-f LIST --top TOP".
 if [ -n "${SIMULATOR:-}" ]; then
   list=$build/tb_ring.f
   log=$build/tb_ring_four_state.log
   models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_*.v "$cells"/asap7sc7p5t_AO_RVT_TT_*.v)
-  printf '%s\n' "$here/tb_ring.sv" "${rtl_files[@]}" "$root/rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
+  printf '%s\n' "${defines[@]}" "$here/tb_ring.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
   $SIMULATOR -f "$list" --top tb_ring > "$log" 2>&1 && grep -qx "tb_ring PASS" "$log"
   record $? "tb_ring four-state" "$log"
+
+  list=$build/tb_handshake_reset.f
+  log=$build/tb_handshake_reset_four_state.log
+  printf '%s\n' "${defines[@]}" "$here/tb_handshake_reset.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
+  $SIMULATOR -f "$list" --top tb_handshake_reset +seed=5 +stress_steps=1000 > "$log" 2>&1 \
+    && grep -qx "tb_handshake_reset PASS" "$log"
+  record $? "tb_handshake_reset four-state" "$log"
 else
-  echo "FAIL tb_ring four-state: SIMULATOR is not set, so the bench cannot run"
-  failed=$((failed + 1))
+  echo "FAIL four-state benches: SIMULATOR is not set, so they cannot run"
+  failed=$((failed + 2))
 fi
 
 echo "$passed passed, $failed failed"

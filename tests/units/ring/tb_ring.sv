@@ -89,6 +89,7 @@ module tb_ring;
   int          checks = 0;
   int          ring_cycle = 0;
   int          pclk_cycle = 0;
+  realtime     pclk_edge_time [16];
   logic [8:0]  in_history [HISTORY];
   logic [8:0]  out_history [HISTORY];
   bit          reset_history [HISTORY];   // ring domain in reset during the cycle
@@ -147,9 +148,14 @@ module tb_ring;
     .status_ack      (status_ack)
   );
 
+  // CONFIG_WITHOUT_RING_RESET benches an RTL whose pclk side has no ring
+  // reset input.
   s3d_config u_config (
     .clk               (pclk),
     .rst               (prst),
+`ifndef CONFIG_WITHOUT_RING_RESET
+    .ring_rst          (ring_rst),
+`endif
     .scan_en           (1'b0),
     .write_req         (write_req),
     .write_address     (write_address),
@@ -376,6 +382,7 @@ module tb_ring;
   // PCLK MONITOR
   always @(posedge pclk) begin
     pclk_cycle++;
+    pclk_edge_time[pclk_cycle % 16] = $realtime;
     if (prst === 1'b1)
       last_pclk_reset_cycle = ring_cycle;
 
@@ -522,7 +529,21 @@ module tb_ring;
     if (waited >= 2000)
       fail("handshakes did not settle");
     ring_gap(3);
+
+    // A write owed after a pclk reset reaches the pending copy a few pclk
+    // cycles after the reset ends, when neither side is busy.
+    if (pclk_running)
+      repeat (4)
+        @(negedge pclk);
   endtask
+
+  // pclk edges after time moment, up to now.
+  function automatic int pclk_edges_since(input realtime moment);
+    int count = 0;
+    while (count < 15 && pclk_edge_time[(pclk_cycle - count) % 16] > moment)
+      count++;
+    return count;
+  endfunction
 
   task automatic pulse_boundary();
     @(negedge pclk);
@@ -727,17 +748,27 @@ module tb_ring;
   endtask
 
   // A write while a handshake runs is refused, reads still served, the retry lands.
+  // pclk stops before the request goes out, so the handshake cannot end.
   task automatic test_refusal();
     logic [15:0] first_address;
     logic [15:0] second_address;
     logic [7:0]  second_value;
     bit          accepted;
+    int          stop;
     for (int i = 0; i < 20; i++) begin
       settle();
       first_address = random_config_address();
       second_address = random_config_address();
       second_value = 8'(next_random());
-      ring_write(first_address, 8'(next_random()), accepted);
+      stop = random_below(5);
+      fork
+        ring_write(first_address, 8'(next_random()), accepted);
+        begin
+          repeat (stop)
+            @(negedge ring_clk);
+          pclk_running = 1'b0;
+        end
+      join
       checks++;
       if (!accepted)
         fail("write to an idle node refused");
@@ -751,6 +782,8 @@ module tb_ring;
         fail("write accepted while a handshake was in progress");
       read_check(second_address);
       read_check(first_address);
+      ring_gap(random_below(20));
+      pclk_running = 1'b1;
       settle();
       write_retry(second_address, second_value);
       read_check(second_address);
@@ -1006,8 +1039,9 @@ module tb_ring;
     settle();
   endtask
 
-  // A write accepted while the pclk side still holds the acknowledge of a
-  // write cut by a ring reset waits for it to fall. pclk is stopped to hold it.
+  // A write accepted while the pclk side still holds the acknowledge of the
+  // last write waits for it to fall. pclk is stopped once the ring side has
+  // seen the acknowledge, to hold it.
   task automatic test_stale_acknowledge();
     logic [15:0] address;
     logic [7:0]  old_value;
@@ -1016,19 +1050,19 @@ module tb_ring;
     for (int i = 0; i < 4; i++) begin
       settle();
       write_retry(random_config_address(), 8'(next_random()));
-      while (write_ack !== 1'b1)
-        @(negedge pclk);
+      if (u_ring.write_busy === 1'b1)
+        @(negedge u_ring.write_busy);
       pclk_running = 1'b0;
-      ring_reset(8);
-      wait_reset_end();
-      ring_reset_model();
+      checks++;
+      if (write_ack !== 1'b1)
+        fail("the node refused writes until the acknowledge fell");
       address = random_config_address();
       old_value = pending_bank[address[7:0]];
       new_value = stored_byte(address[7:0], ~old_value);
       ring_write(address, new_value, accepted);
       checks++;
       if (!accepted)
-        fail("write after a ring reset refused");
+        fail("write refused while only the last acknowledge was high");
       ring_gap(10 + 5 * i);
       pclk_running = 1'b1;
       settle();
@@ -1133,18 +1167,32 @@ module tb_ring;
     end
   endtask
 
-  // pclk reset at every pclk cycle of a write: the write lands unless it was
-  // acknowledged before the reset, which then clears it with the rest.
+  // pclk reset at every pclk cycle of a write. The write lands when the reset
+  // entered before the ring side saw the acknowledge, may land when the
+  // handshake ended less than 3 pclk cycles before, and is lost with the
+  // pending copy when it ended earlier. A lost palette write or clear was
+  // applied once, before the reset.
   task automatic sweep_pclk_reset_write();
-    logic [15:0] address;
-    logic [7:0]  old_value;
-    logic [7:0]  new_value;
-    logic [41:0] entry;
-    int          first;
-    int          limit;
-    int          kind;
-    bit          accepted;
-    bit          acknowledged;
+    logic [15:0]       address;
+    logic [7:0]        new_value;
+    logic [41:0]       entry;
+    logic [255:0][7:0] with_old;
+    logic [255:0][7:0] with_new;
+    string             what;
+    int                limit;
+    int                kind;
+    int                edges;
+    int                total;
+    int                after_exit;
+    int                palette_before_exit;
+    int                clears_before_exit;
+    int                must_land = 0;
+    int                must_lose = 0;
+    bit                accepted;
+    bit                packet_done;
+    bit                ended;
+    realtime           ended_at;
+    realtime           entry_at;
     limit = 15 * ring_ps / pclk_ps + 12;
     for (int offset = 0; offset <= limit; offset++) begin
       settle();
@@ -1152,10 +1200,16 @@ module tb_ring;
       kind = offset % 4;
       address = kind == 1 ? 16'h1003 + 16'(4 * random_below(1024)) : kind == 2 ? 16'h0070 : random_config_address();
       new_value = 8'(next_random());
-      acknowledged = 1'b0;
+      if (kind != 1 && kind != 2 && stored_byte(address[7:0], new_value) == reset_bank()[address[7:0]])
+        new_value = ~new_value;
+      packet_done = 1'b0;
+      ended = 1'b0;
       cfg_check = 1'b0;
       fork
-        ring_write(address, new_value, accepted);
+        begin
+          ring_write(address, new_value, accepted);
+          packet_done = 1'b1;
+        end
         begin
           @(posedge ring_clk);
           repeat (offset)
@@ -1163,13 +1217,22 @@ module tb_ring;
           pclk_reset(8);
         end
         begin
-          forever begin
-            @(posedge pclk);
-            if (write_ack === 1'b1)
-              acknowledged = 1'b1;
-            if (prst === 1'b1)
-              break;
+          wait (u_ring.write_busy === 1'b1 || packet_done);
+          if (u_ring.write_busy === 1'b1) begin
+            @(negedge u_ring.write_busy);
+            ended_at = $realtime;
+            ended = 1'b1;
           end
+        end
+        begin
+          // A handshake that ends at the very edge of the entry counts as ended.
+          @(posedge prst);
+          entry_at = $realtime;
+          #0.001;
+          edges = ended ? pclk_edges_since(ended_at) : -1;
+          @(negedge prst);
+          palette_before_exit = palette_seen.size();
+          clears_before_exit = clears_seen;
         end
       join
       wait_reset_end();
@@ -1178,31 +1241,60 @@ module tb_ring;
       if (!accepted)
         fail("write to an idle node refused");
       pclk_reset_model();
+      if (edges == -1)
+        must_land++;
+      else if (edges >= 3)
+        must_lose++;
+      what = edges == -1 ? "with the handshake in progress" : $sformatf("%0d pclk edges after the handshake ended", edges);
       if (kind == 1) begin
         entry = palette_expected.pop_back();
+        total = palette_seen.size();
+        after_exit = total - palette_before_exit;
         checks++;
-        if (palette_seen.size() < 1 || palette_seen.size() > 2 || (!acknowledged && palette_seen.size() != 1))
-          fail($sformatf("%0d palette writes after a pclk reset at offset %0d", palette_seen.size(), offset));
+        if (total > 2 || (edges == -1 && after_exit < 1) || (edges >= 0 && edges < 3 && total < 1)
+            || (edges >= 3 && (total != 1 || after_exit != 0)))
+          fail($sformatf("%0d palette writes, %0d after the reset, for a pclk reset at offset %0d %s",
+                         total, after_exit, offset, what));
         foreach (palette_seen[i])
           if (palette_seen[i] !== entry)
             fail("palette write changed by a pclk reset");
         palette_seen.delete();
       end else if (kind == 2) begin
+        total = clears_seen;
+        after_exit = total - clears_before_exit;
         checks++;
-        if (clears_seen < 1 || clears_seen > 2 || (!acknowledged && clears_seen != 1))
-          fail($sformatf("%0d sync_clear pulses after a pclk reset at offset %0d", clears_seen, offset));
+        if (total > 2 || (edges == -1 && after_exit < 1) || (edges >= 0 && edges < 3 && total < 1)
+            || (edges >= 3 && (total != 1 || after_exit != 0)))
+          fail($sformatf("%0d sync_clear pulses, %0d after the reset, for a pclk reset at offset %0d %s",
+                         total, after_exit, offset, what));
         clears_seen = 0;
         clears_expected = 0;
       end else begin
-        pending_bank = reset_bank();
-        old_value = pending_bank[address[7:0]];
-        new_value = stored_byte(address[7:0], new_value);
-        pending_bank[address[7:0]] = old_value;
-        resolve_register(address[7:0], old_value, new_value, !acknowledged);
+        with_old = reset_bank();
+        with_new = with_old;
+        with_new[address[7:0]] = stored_byte(address[7:0], new_value);
+        pending_bank = with_old;
+        pulse_boundary();
+        @(negedge pclk);
+        checks++;
+        if (cfg_vector() === bank_vector(with_new) && edges < 3)
+          pending_bank = with_new;
+        else if (cfg_vector() === bank_vector(with_old) && edges != -1)
+          pending_bank = with_old;
+        else if (edges == -1)
+          fail($sformatf("write of %02h to %04h lost by a pclk reset at offset %0d %s", new_value, address, offset, what));
+        else if (edges >= 3)
+          fail($sformatf("write of %02h to %04h kept through a pclk reset at offset %0d %s", new_value, address, offset, what));
+        else
+          fail($sformatf("register %02h neither reset nor new after a pclk reset at offset %0d %s", address[7:0], offset, what));
+        active_bank = pending_bank;
       end
       cfg_check = 1'b1;
       read_check(address);
     end
+    checks++;
+    if (must_land == 0 || must_lose == 0)
+      fail($sformatf("pclk reset sweep reached %0d resets in a handshake and %0d after one", must_land, must_lose));
   endtask
 
   // Resets at every cycle of a status transfer: the ring shows a whole word.
