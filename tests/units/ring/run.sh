@@ -51,7 +51,7 @@ done
 # The bench's kit cell models stand in for the reset synchronisers' cells.
 log=$build/verilator_build.log
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
-  "${defines[@]}" -Mdir "$build/verilator" --top-module tb_ring "$here/tb_ring.sv" "${rtl_files[@]}" \
+  "${defines[@]}" -I"$here" -Mdir "$build/verilator" --top-module tb_ring "$here/tb_ring.sv" "${rtl_files[@]}" \
   "$rtl/s3d_reset_sync.sv" "$root/tests/bench/kit_cells.v" > "$log" 2>&1
 record $? "tb_ring build" "$log"
 
@@ -84,7 +84,7 @@ fi
 # and a stress; the other seeds run a stress each.
 log=$build/verilator_handshake_build.log
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
-  "${defines[@]}" -Mdir "$build/verilator_handshake" --top-module tb_handshake_reset "$here/tb_handshake_reset.sv" \
+  "${defines[@]}" -I"$here" -Mdir "$build/verilator_handshake" --top-module tb_handshake_reset "$here/tb_handshake_reset.sv" \
   "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "$root/tests/bench/kit_cells.v" > "$log" 2>&1
 record $? "tb_handshake_reset build" "$log"
 
@@ -111,13 +111,13 @@ if [ -n "${SIMULATOR:-}" ]; then
   list=$build/tb_ring.f
   log=$build/tb_ring_four_state.log
   models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_*.v "$cells"/asap7sc7p5t_AO_RVT_TT_*.v)
-  printf '%s\n' "${defines[@]}" "$here/tb_ring.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
+  printf '%s\n' "${defines[@]}" "+incdir+$here" "$here/tb_ring.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
   $SIMULATOR -f "$list" --top tb_ring > "$log" 2>&1 && grep -qx "tb_ring PASS" "$log"
   record $? "tb_ring four-state" "$log"
 
   list=$build/tb_handshake_reset.f
   log=$build/tb_handshake_reset_four_state.log
-  printf '%s\n' "${defines[@]}" "$here/tb_handshake_reset.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
+  printf '%s\n' "${defines[@]}" "+incdir+$here" "$here/tb_handshake_reset.sv" "${rtl_files[@]}" "$rtl/s3d_reset_sync.sv" "${models[@]}" > "$list"
   $SIMULATOR -f "$list" --top tb_handshake_reset +seed=5 +stress_steps=1000 > "$log" 2>&1 \
     && grep -qx "tb_handshake_reset PASS" "$log"
   record $? "tb_handshake_reset four-state" "$log"
