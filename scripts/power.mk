@@ -2,13 +2,15 @@
 # Clock gate duty on the synthesized netlist, and power over a busy window
 # of the workload and over its idle window on the routed layout, each from
 # a gate-level run of the bench. The windows are bench time in ns: cycles
-# 100,000 to 104,000 of the workload (frame 2) and cycles 198,500 to
-# 200,300, after the last frame, with both video inputs and the DMA port
-# idle while the status registers are read.
+# 94,610 to 98,610 of the workload (frame 2) and cycles 193,110 to
+# 194,910, after the last frame, with both video inputs and the DMA port
+# idle while the status registers are read. They follow the bench's
+# timeline, which moves with the configuration's ring traffic before the
+# first frame.
 POWER_DIR ?= build/power
 POWER_CASE ?= workload
-POWER_WORKLOAD_WINDOW ?= 90900.255:94536.255
-POWER_IDLE_WINDOW ?= 180436.755:182072.955
+POWER_WORKLOAD_WINDOW ?= 86000.745:89636.745
+POWER_IDLE_WINDOW ?= 175537.245:177173.445
 POWER_SYNTH_NETLIST ?= build/flow/synth/$(DESIGN_TOP).v
 POWER_FINAL_DIR ?= build/flow/final
 POWER_PARASITICS ?= $(or $(wildcard $(POWER_FINAL_DIR)/$(DESIGN_TOP).tt.spef),extract)
