@@ -48,8 +48,40 @@ build of release 1.1):
      - below each chain's end, clear of the keep-out; no chain starts or
        ends on a ring flop
 
-The tables below keep release 1.0's figures where release 1.1's were not
-measured again.
+Release 1.2 keeps release 1.1's footprint, pins, power grid, clocks,
+modes and views. For the SoC it changes the ring reset's minimum length
+(4 pclk cycles as well as 8 ring_clk cycles, step 3 of the power-up
+sequence) and what a reset of one domain does to a transfer between the
+domains (specification, Resets). Its layout, from run r23b (the clean
+build of release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r22a)
+     - release 1.2 (r23b)
+   * - power at the workload, typical corner (est.)
+     - 76.2 mW
+     - 76.6 mW
+   * - power in use, 0.54 x busy + 0.46 x idle (est.)
+     - 64.3 mW
+     - 64.2 mW
+   * - shift groups' spacing, SS / FF
+     - 1.139 / 1.195 ns
+     - 1.134 / 1.185 ns
+   * - spread inside a group, SS / FF
+     - 28.2 / 18.0 ps
+     - 33.3 / 18.9 ps
+   * - setup at SS, func and capture / shift
+     - +73.4 / +312.7 ps
+     - +23.1 / +262.9 ps
+   * - hold at FF / SS
+     - +5.7 / +20.4 ps
+     - +5.8 / +19.8 ps
+
+The tables below keep release 1.0's figures where later releases' were
+not measured again, and the Latest figures section gives release 1.2's.
 
 Footprint
 ---------
@@ -275,12 +307,14 @@ The power-up sequence is:
    clears the shift clock generator.
 2. Start pclk and ring_clk.
 3. Hold ``prst_n`` low for at least 8 pclk cycles and ``ring_rst_n`` low
-   for at least 8 ring_clk cycles, with the clocks running. The two resets
-   may overlap in any way.
+   for at least 8 ring_clk cycles and 4 pclk cycles, with both clocks
+   running. The ring reset also clears the pclk side of the handshakes
+   between the domains. The two resets may overlap in any way.
 4. Release both, program the block over the ring, then start the plane
    DMA and the video.
 
-Either domain may also be reset alone, for example in mid-traffic. The
+Either domain may also be reset alone, for example in mid-traffic, with
+the lengths and running clocks of step 3. The
 Resets section of the specification gives what such a reset keeps and
 loses, and what software writes again afterwards.
 
@@ -529,24 +563,27 @@ Latest figures
      - value
      - run
    * - setup slack at SS, func and capture / shift
-     - +26.0 ps / +251.0 ps
-     - r15
+     - +23.1 ps / +262.9 ps
+     - r23b
    * - hold slack at FF / SS, every mode
-     - +7.0 ps / +21.2 ps
-     - r15
+     - +5.8 ps / +19.8 ps
+     - r23b
    * - worst setup paths, func and capture
-     - inside the estimator (+26.0 ps), then ``wb_l_ready`` to
-       ``u_pack.out_valid[0]`` (+33.1 ps)
-     - r15
-   * - clock slew at register pins, TT
-     - 36.1 ps
-     - r15
+     - ``wb_r_ready`` to ``u_pack.out_entry[1][30]`` (+23.1 ps), then
+       inside the estimator (+30.7 ps) and the blend (+32.2 ps)
+     - r23b
+   * - clock slew at clock tree pins, SS / FF
+     - 50.5 ps / 37.8 ps
+     - r23b
    * - SLVT share of cells
-     - 4.0%
-     - r15
+     - 4.1%
+     - r23b
    * - hold buffers, share of cell area
-     - 4.04%
-     - r15
+     - 1.49%
+     - r23b
+   * - placed standard cells, cell area
+     - 73,967 and 14,197 um2, with 63,179 cells after synthesis
+     - r23b
 
 The setup and hold slacks are estimates in that they include SRAM paths
 timed with typical-only views (see Estimates).

@@ -74,7 +74,8 @@ and data is held while valid is high and ready is low.
      - 4
      - scan_clk
      - one-hot shift phase: bit g is high in the scan_clk cycle whose
-       high half clocks group g
+       high half clocks group g, and all bits are low while no group is
+       clocked (scan_en low and the two retiming cycles)
    * - vin_l_valid, vin_r_valid
      - in
      - 1
@@ -204,23 +205,27 @@ serves it:
 A packet that arrives with done already set passes unchanged. Packets are
 served in ring order, so a read that follows a write to the same register
 returns the written value (for a register that reads back). A write to a
-configuration register is refused while the previous configuration or
-palette write is still being handed to the pclk domain; software checks
-the returned done bit and sends the packet again. Writes whose packets
-start at least 16 ring_clk cycles apart are never refused while pclk runs.
-A read is never refused. While a handshake is in progress every write is
-refused, whatever its address, because the node must decide before the
-address is complete. Otherwise a write to a read-only or unused address, or
-to ID, is accepted (done set) and changes nothing, and a write to a
-staging register is accepted and stays in the ring domain.
+configuration register, a palette alpha byte or SYNC_ERRORS is handed to
+the pclk domain by a handshake, which is in progress from the node taking
+the write's data byte until the pclk side's acknowledge comes back. While
+a handshake is in progress every write is refused, whatever its address,
+because the node must decide before the address is complete; software
+checks the returned done bit and sends the packet again. With pclk at its
+period, a write whose packet starts at least 16 ring_clk cycles after the
+start of the last accepted write to a configuration register, a palette
+alpha byte or SYNC_ERRORS is never refused. A read is never refused.
+Outside a handshake, a write to a read-only or unused address, or to ID,
+is accepted (done set) and changes nothing, and a write to a staging
+register is accepted and stays in the ring domain.
 
 Registers
 ---------
 
-Addresses are 16 bits. Unused addresses, and unused bits of a register, read 0. Multi-byte fields are
-split into a low byte and a high byte, and the high byte's unused bits
-read 0. Configuration registers take effect at the next frame boundary
-(see the specification's Configuration section).
+Addresses are 16 bits. Unused addresses, and unused bits of a register,
+read 0. Multi-byte fields are split into a low byte at the lower address
+and a high byte at the next, and the high byte's unused bits read 0.
+Configuration registers take effect at the next frame boundary (see the
+specification's Configuration section).
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +366,10 @@ Shared resources and ordering
    * - palette read by the video path and a ring write to the same
        palette
      - the write holds the video input for one cycle and is applied in
-       that cycle; whether pixels accepted close to it see the old or the
-       new entry is free
+       that cycle. Pixels whose pairs are accepted from 14 pclk cycles
+       before the alpha byte reaches the node to 4 ring_clk cycles and 10
+       pclk cycles after it may show either entry, all of them the old
+       entry before one switch point and the new entry after it
    * - left eye, right eye and the DMA on one plane's buffers
      - the DMA writes only the back buffer and the reader only the front
        buffer, so they never meet; the reader serves both eyes from the

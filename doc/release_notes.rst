@@ -1,6 +1,66 @@
 Peony-S3D release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 mends the handshakes between ring_clk and pclk around resets,
+and keeps release 1.1's ports, reset bypass, testbench, clocks, modes and
+hand-off views. Its RTL is frozen at 9674e8a, which also holds its
+constraints, flow and sign-off configuration.
+
+* A configuration write whose handshake is in progress when a pclk reset
+  enters is applied after the reset to the reset pending copy; before,
+  one acknowledged shortly before the reset was lost. A write whose
+  handshake ended less than 3 pclk cycles before the reset may be applied
+  as well.
+* The first status word after a pclk reset always reaches the status
+  registers; before, the ring's acknowledge of a transfer that the reset
+  cut could stand in for it.
+* The ring side ends a write's handshake when it sees the acknowledge, so
+  the node refuses writes for a shorter time: with pclk at its period the
+  workload's configuration, which had 70 writes refused and retried, now
+  has none.
+* ring_rst_n must stay low for 4 pclk cycles as well as 8 ring_clk cycles,
+  with both clocks running, since the ring reset also clears the pclk
+  side of the handshakes through a synchroniser on pclk.
+* tests/units/ring/run.sh runs a new unit bench of the handshakes around
+  resets and paused clocks, which fails on release 1.1's RTL.
+* ``make equivalence-previous`` fails on this RTL at the handshake
+  registers, as the change means it to. The rest of the RTL is the text
+  that release 1.1 proved equivalent to release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r22a)
+     - release 1.2 (r23b)
+   * - setup at SS, func and capture / shift
+     - +73.4 / +312.7 ps
+     - +23.1 / +262.9 ps
+   * - hold at FF / SS
+     - +5.7 / +20.4 ps
+     - +5.8 / +19.8 ps
+   * - power in use, 0.54 x busy + 0.46 x idle (est.)
+     - 64.25 mW
+     - 64.23 mW
+   * - power at the workload, sign-off (est.)
+     - 76.20 mW
+     - 76.60 mW
+   * - placed standard cells
+     - 76,859
+     - 73,967
+   * - hold buffers, share of cell area
+     - 2.47%
+     - 1.49%
+
+Release 1.2 is signed off. ``make signoff`` from a clean checkout of
+9674e8a ended SIGNOFF PASS, and every one of the project's own checks
+passed after it (run r23b). The figures above come from r23b; the README
+gives them against the targets, and the run record of r23 gives every
+result line.
+
 Release 1.1
 -----------
 

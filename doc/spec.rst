@@ -374,15 +374,17 @@ video path holds and the input stops.
 Latency
 ~~~~~~~
 
-The latency of an output pixel is counted from the later eye's transfer of
-the last input pixel that the output depends on (pixel ``2j+1`` for
-side-by-side output ``j``, or ``2j`` when ``2j+1`` does not exist; pixel
-``x`` for frame-packed output ``x``) to the cycle in which that output is
-valid, with write-back ready held high. It is at most 12 cycles and the
-same in both layouts. A pixel that waits in an input buffer while the block
-holds its input (for a palette write, or for a plane line that the DMA has
-not completed) waits that much longer, and the frame's first pixels wait
-for the frame boundary; such pixels are outside this bound.
+The latency of an output pixel is counted in pclk cycles from the edge
+that takes the later eye's transfer of the last input pixel that the
+output depends on (pixel ``2j+1`` for side-by-side output ``j``, or ``2j``
+when ``2j+1`` does not exist; pixel ``x`` for frame-packed output ``x``) to
+the edge at which write-back samples that output with valid high, with
+write-back ready held high. It is at most 12 cycles (11 in the present
+design) and the same in both layouts. A pixel that waits in an input
+buffer while the block holds its input (for a palette write, or for a
+plane line that the DMA has not completed) waits that much longer, and the
+frame's first pixels wait for the frame boundary; such pixels are outside
+this bound.
 
 Configuration
 -------------
@@ -396,19 +398,26 @@ the address and data, held steady until acknowledged. The pclk side keeps a
 active one at every frame boundary, in one cycle. A frame therefore uses
 every write that reached the pclk side before its boundary.
 
-The ring node refuses a write (the packet's done bit stays clear, nothing
-changes) while the previous write's handshake is still in progress. With
-both clocks running, a handshake takes at most 12 ring_clk cycles, so
-writes spaced at least 16 ring_clk cycles apart from one packet's start to
-the next are never refused.
+A write's handshake is in progress from the cycle in which the node takes
+its data byte until the ring side sees the pclk side's acknowledge, which
+rises with the write to the pending copy. The ring node refuses a write
+(the packet's done bit stays clear, nothing changes) while a handshake is
+in progress. A write accepted while the last acknowledge is still high is
+held, and its request waits until that acknowledge has fallen. With pclk
+at its period, a handshake takes at most 12 ring_clk cycles, so writes
+spaced at least 16 ring_clk cycles apart from one packet's start to the
+next are never refused.
 
 A palette entry is written by four writes. The Y, Cb and Cr bytes go to
 staging registers in the ring domain. The alpha byte writes the whole entry
 (staged colour and alpha) to the addressed palette. A palette write takes
 effect at once in the pclk domain, not at a frame boundary, and holds the
-video input for one cycle while the palette memory is written. Which pixels
-near the write see the old or the new entry is not defined. Software
-writes entries that are not in use, or writes between frames.
+video input for one cycle while the palette memory is written. Pixels
+whose pairs are accepted from 14 pclk cycles before the alpha byte reaches
+the node to 4 ring_clk cycles and 10 pclk cycles after it may show either
+entry, all of them the old entry before one switch point and the new entry
+after it. Software writes entries that are not in use, or writes between
+frames.
 
 Status
 ------
@@ -416,12 +425,11 @@ Status
 At every frame boundary the pclk domain copies each region's ``depth`` and
 ``p``, SYNC_ERRORS and FRAME_COUNT (frames started, modulo 256, counting the
 frame that starts at this boundary, so the first word after a reset shows
-1) into a held
-status word and sends it to the ring domain through a four-phase
-handshake. The status registers show the latest word that arrived, which
-with both clocks running is within 12 ring_clk cycles of the boundary. A
-boundary that falls while the previous word is still in flight is sent
-when that handshake ends.
+1) into a held status word and sends it to the ring domain through a
+four-phase handshake. The status registers show the latest word that
+arrived, which with both clocks at their periods is within 12 ring_clk
+cycles of the boundary. A boundary that falls while the previous word is
+still in flight is sent when that handshake ends.
 
 Clocks and modes
 ----------------
@@ -461,9 +469,10 @@ The shift clock generator is a one-hot four-state counter on scan_clk,
 enabled by scan_en retimed by two scan_clk flops. While scan_en is low the
 retimer is cleared and the counter is forced to group 0 asynchronously, so
 the generator is in a known state at power-up and before every load, and
-the first shift pulse always goes to group 0. scan_phase shows the
-counter's state, so the tester can see which group the next scan_clk pulse
-clocks. Shift clocks rest low while scan_en is low.
+the first shift pulse always goes to group 0. scan_phase bit g is high in
+the scan_clk cycle whose high half clocks group g, and all bits are low
+while no group is clocked (scan_en low and the two retiming cycles). Shift
+clocks rest low while scan_en is low.
 
 .. list-table::
    :header-rows: 1
@@ -629,12 +638,15 @@ The gates change the clock structure in three ways that the flow follows:
   that condition, as the sign-off command does; the layout tool times the
   gates as the library means.
 
-The RTL with instanced gates is proved sequentially equivalent to release
-1.0's RTL, with each gate read as the enable that it replaces, by
-``make equivalence-previous``. Its three proofs are release 1.0's RTL
-against its own netlist, that netlist against the new RTL's netlist, and
-the new RTL against its netlist, so the new netlist behaves as both RTLs.
-A gate that misses a clear fails it (tests/cases/gate_missing_clear).
+Release 1.1's RTL with instanced gates is proved sequentially equivalent
+to release 1.0's RTL, with each gate read as the enable that it replaces,
+by ``make equivalence-previous`` at commit 4ee5fae. Its three proofs are
+release 1.0's RTL against its own netlist, that netlist against the new
+RTL's netlist, and the new RTL against its netlist, so the new netlist
+behaves as both RTLs. A gate that misses a clear fails it
+(tests/cases/gate_missing_clear). The handshake change of release 1.2
+(see RTL freeze) changes the function, so on later RTL the netlists proof
+fails at the handshake registers.
 
 Resets
 ------
@@ -646,16 +658,22 @@ clock edges and never inside a neighbour's setup window. The domain is in
 reset from the second rising edge after its reset input falls to the
 second rising edge after it rises. During that time every ready and valid
 output of the domain is low, and every control register of the domain
-(valid bits, counters, pointers, state) is cleared on each edge. Data
-registers that only follow an input or a memory (the port capture
-registers of video and DMA data, for example) carry no reset, since no
-output depends on them while their valid bit is clear. In test_mode the synchronisers are bypassed and the reset
+(valid bits, counters, pointers, state) is cleared on each edge. The pclk
+side's handshake flops are the exception: the ring reset clears them,
+through a two-flop synchroniser on pclk, and a pclk reset leaves them to
+finish the transfer in flight. Data registers that only follow an input or
+a memory (the port capture registers of video and DMA data, for example)
+carry no reset, since no output depends on them while their valid bit is
+clear. In test_mode the reset synchronisers are bypassed and the reset
 inputs act directly (still as synchronous resets).
 
-Minimum lengths, with the clock running: prst_n low for at least 8 pclk
-cycles, ring_rst_n low for at least 8 ring_clk cycles. Both cover the two
-synchroniser stages, one clearing edge and the handshake flops that face
-the other domain. The two resets may overlap in any way.
+Minimum lengths: prst_n low for at least 8 pclk cycles with pclk
+running, and ring_rst_n low for at least 8 ring_clk cycles and 4 pclk
+cycles with both clocks running. Each covers its domain's two synchroniser
+stages and a clearing edge. The ring reset's pclk cycles cover the
+synchroniser that takes it to the pclk side's handshake flops, which must
+be cleared before the ring side starts a new transfer. The two resets may
+overlap in any way.
 
 A pclk reset alone:
 
@@ -668,9 +686,16 @@ A pclk reset alone:
 * leaves the ring registers as they were, so that they read back values
   that the pclk side no longer uses. Software writes the configuration
   again after a pclk reset alone;
-* a write handshake in progress is completed after the reset ends (the
-  write is applied to the reset pending copy), and a status handshake in
-  progress is dropped.
+* a write whose handshake is in progress when the reset enters is applied
+  after the reset ends, to the reset pending copy. So may be a write whose
+  handshake ended less than 3 pclk cycles before the reset entered. A write
+  that the node accepts during the reset waits and is applied after it;
+* a status word in flight still reaches the status registers, and a
+  boundary waiting behind it is dropped. The word of the first boundary
+  after the reset always follows;
+* after it, the video source must start again with both eyes in step, and
+  the DMA with line 0 of each plane of the next frame that enables it. A
+  line or frame that the reset cut is not continued.
 
 A ring reset alone:
 
@@ -681,7 +706,9 @@ A ring reset alone:
 * leaves the pclk side's configuration as it was. Software writes the
   configuration again after a ring reset alone, or the ring registers read
   back defaults that the video path does not use;
-* a write handshake in progress may be applied or lost;
+* a write handshake in progress, and a status word in flight, may be
+  applied or lost. A boundary during the reset sends its word once the
+  reset has reached the pclk side and ended there;
 * bytes keep flowing through the node with their usual delay, unchanged,
   and a packet whose first byte arrives in the first cycle after the reset
   ends is served.
@@ -1062,3 +1089,12 @@ is a set of wires read from them. Only register names change; the gates,
 their enables and the function do not, and the RTL is proved equivalent to
 release 1.0's again (run r21). The RTL is frozen again at commit
 d9413e5.
+
+Release 1.2 lifts the freeze for the handshakes between ring_clk and
+pclk, which lost a configuration write when a pclk reset came late in its
+handshake, and lost the status word of the first boundary after a pclk
+reset that cut a status transfer (run r23). Only rtl/s3d_config.sv,
+rtl/s3d_ring.sv and the top's connection of the ring reset to the pclk
+side change, to the rules of Configuration and Resets above. The rest of
+the RTL is the text that release 1.1 proved equivalent to release 1.0's.
+The RTL is frozen again at commit 9674e8a.

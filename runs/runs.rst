@@ -455,3 +455,27 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - r22_release_1_1_signed_off.rst
+   * - r23a
+     - 9674e8a
+     - make equivalence-previous against d820cda and 4ee5fae: RTL proofs pass, netlists proof fails at the handshake registers
+     - 48
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r23_release_1_2_handshakes.rst
+   * - r23b
+     - 9674e8a
+     - make signoff, SIGNOFF PASS; every project check passed
+     - 48
+     - 73,967 (+14 macros)
+     - 14,458
+     - +23.0 (flow)
+     - 0
+     - +6.2 (FF, flow)
+     - 83 edges over adjusted capacity, none full
+     - 0
+     - r23_release_1_2_handshakes.rst

@@ -1,8 +1,8 @@
 # Peony-S3D
 
-**Release 1.1, commit 4ee5fae: signed off** (runs r22a and r22b; the
-figures below come from r22a). Release 1.0 (d820cda) stays in the table
-of releases.
+**Release 1.2, commit 9674e8a: signed off** (run r23b; the figures below
+come from r23b). Releases 1.0 (d820cda) and 1.1 (4ee5fae) stay in the
+table of releases.
 
 Peony-S3D is the stereo format packer and subtitle depth placer of a 3D TV
 SoC. It takes the left and right eye of 3840-pixel video at one pixel per
@@ -15,9 +15,9 @@ staggered-clock scan, and signed off as one flat level, `peony_s3d`, in
 three modes (func, shift, capture). Being one flat level, its own sign-off
 timing is the flat timing.
 
-![routed layout](runs/r22_routed.png)
+![routed layout](runs/r23_routed.png)
 
-The routed layout of release 1.1 (run r22a).
+The routed layout of release 1.2 (run r23b).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 ring protocol are in [doc/interface.rst](doc/interface.rst), and the design
@@ -30,11 +30,39 @@ and their records are in [runs/](runs/runs.rst).
 |---|---|---|---|---|---|---|---|
 | 1.0 | d820cda | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r16), `--release` SIGNOFF PASS (r17) | +26.0 / +251.0 ps | +7.0 ps | 82.5 / 70.93 mW | 90,262 | 4.04% |
 | 1.1 | 4ee5fae | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r22a), `--release` SIGNOFF PASS (r22b) | +73.4 / +312.7 ps | +5.7 ps | 76.20 / 64.25 mW | 76,859 | 2.47% |
+| 1.2 | 9674e8a | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r23b) | +23.1 / +262.9 ps | +5.8 ps | 76.60 / 64.23 mW | 73,967 | 1.49% |
 
 Release 1.0 is rebuilt from commit d820cda with `make signoff`; its
 release notes and run records (r16, r17) stay as they were. Release 1.1
-is rebuilt from commit 4ee5fae; the commits after it change only this
-file, `doc/`, `runs/` and `signoff/pending`.
+is rebuilt from commit 4ee5fae, and release 1.2 from commit 9674e8a. The
+commits after 9674e8a change only the ring unit benches
+(`tests/units/ring/`), the power windows of `make power-use`
+(`scripts/power.mk`), this file, `doc/`, `runs/` and `signoff/pending`.
+
+## Release 1.2
+
+Release 1.2 mends the handshakes between ring_clk and pclk around resets
+and keeps release 1.1's ports, reset bypass, testbench, clocks, modes and
+views (run r23):
+
+- a configuration write whose handshake is in progress when a pclk reset
+  enters is applied after the reset, to the reset pending copy, and the
+  first status word after a pclk reset always reaches the status
+  registers. The pclk side's handshake flops now take the ring reset,
+  through a synchroniser on pclk, instead of the pclk reset, and the ring
+  side ends a write's handshake when it sees the acknowledge
+  (specification, Configuration, Resets and RTL freeze);
+- ring_rst_n must stay low for 4 pclk cycles as well as 8 ring_clk
+  cycles, with both clocks running;
+- the node refuses writes for a shorter time: the workload's
+  configuration had 70 writes refused and retried, and now has none;
+- `tests/units/ring/run.sh` benches the handshakes around resets and
+  paused clocks. All 21 of its runs pass, and 16 fail on release 1.1's
+  RTL (`RTL_DIR`), among them the lost write and the missing status word;
+- `make equivalence-previous` fails on this RTL at the handshake
+  registers, as the change means it to (r23a). The rest of the RTL is the
+  text that release 1.1 proved equivalent to release 1.0's, and
+  `make equivalence-previous` at commit 4ee5fae repeats that proof.
 
 ## Release 1.1
 
@@ -61,60 +89,63 @@ are ordered:
   window of the workload, is measured by `make power-use` (runs r18, r20,
   r21 and r22).
 
-**Release 1.1 is signed off.** `make signoff` from a clean checkout of
-4ee5fae ended SIGNOFF PASS with every one of the project's checks passing,
-and runs/signoff.csv was recorded from it (run r22a); `signoff run
-signoff/peony_s3d.toml --release` on that build then ended SIGNOFF PASS
-(run r22b). The figures below come from r22a, the flow of 4ee5fae at 8
-threads.
+**Release 1.2 is signed off.** `make signoff` from a clean checkout of
+9674e8a ended SIGNOFF PASS with every one of the project's checks passing,
+and runs/signoff.csv was recorded from it (run r23b). The figures below
+come from r23b, the flow of 9674e8a at 8 threads.
 
 | target | measured | run |
 |---|---|---|
-| pclk 1.1 GHz at SS, every mode; release 1.1: setup at least +20 ps at SS in func and capture | setup +73.4 ps (func and capture), +312.7 ps (shift) at SS; +242.9 / +643.0 ps at FF (est.) | r22a, sign-off timing |
-| hold clean at FF and SS, every mode; release 1.1: at least +5 ps at FF | hold +5.7 ps (FF), +20.4 ps (SS), every mode (est.) | r22a, sign-off timing |
-| release 1.1: power in use (0.54 x busy + 0.46 x idle) at least 3% below release 1.0's 70.93 mW | 64.25 mW, 9.4% below (est.) | r22a, make power-use |
-| release 1.1: power at the workload not above release 1.0's 82.5 mW | 76.20 mW (est.) | r22a, sign-off power |
-| release 1.1: placed standard cells below release 1.0's 90,262 | 76,859 and 14 macros (synthesis 63,235) | r22a, scripts/size_breakdown.py |
-| release 1.1: hold buffers at most 2.5% of cell area (and under 8%) | 2.47% (4,255 cells) | r22a, check_hold_buffers |
-| the RTL equivalent to release 1.0's, gates read as enables | three proofs EQUIVALENT, exit 0; a gate missing a clear fails | r21, make equivalence-previous |
-| every clock tree pin within 60 ps, every mode at SS and FF | worst 53.6 ps at SS and 38.5 ps at FF in every mode, 0 pins over (r21d before the ECO repair: 62.4 ps, 2 pins over) | r22a, check_clock_slew |
-| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.139 ns (SS) and 1.195 ns (FF) apart, groups within 28.2 and 18.0 ps | r22a, check_stagger |
-| SLVT at most 25% of cells | 7.0% | r22a, check_vt |
-| static IR in shift at most 3% | VDD 0.20%, VSS 0.21% at 20.429 mW (est.) | r22a, check_ir_shift |
-| scan chains flushed on the routed netlist | 16 chains of 1300 to 1301 cells, 62609 bits, 0 mismatches | r22a, check_scan_shift |
-| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r22a, check_reset_x |
-| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | LEF abstract PASS; chain description PASS; 6 of 6 timing models pass, within 0.8 ps | r22a |
-| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r22a |
-| one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (sign-off bench) | r22a |
+| release 1.2: a configuration write in progress at a pclk reset lands in the reset pending copy, and the first status word after a pclk reset reaches the status registers, each shown by a test that fails before the change | tests/units/ring/run.sh: 21 of 21 runs pass; on release 1.1's RTL 16 fail, among them the lost CONTROL write and the missing status word | r23, unit benches |
+| pclk 1.1 GHz at SS, every mode; release 1.1: setup at least +20 ps at SS in func and capture | setup +23.1 ps (func and capture), +262.9 ps (shift) at SS; +224.8 / +640.4 ps at FF (est.) | r23b, sign-off timing |
+| hold clean at FF and SS, every mode; release 1.1: at least +5 ps at FF | hold +5.8 ps (FF), +19.8 ps (SS), every mode (est.) | r23b, sign-off timing |
+| release 1.1: power in use (0.54 x busy + 0.46 x idle) at least 3% below release 1.0's 70.93 mW | 64.23 mW, 9.4% below (est.) | r23b, make power-use (at 9b5523e) |
+| release 1.1: power at the workload not above release 1.0's 82.5 mW | 76.60 mW (est.) | r23b, sign-off power |
+| release 1.1: placed standard cells below release 1.0's 90,262 | 73,967 and 14 macros (synthesis 63,179) | r23b, check_vt and scripts/size_breakdown.py |
+| release 1.1: hold buffers at most 2.5% of cell area (and under 8%) | 1.49% (2,490 cells) | r23b, check_hold_buffers |
+| every clock tree pin within 60 ps, every mode at SS and FF | worst 50.5 ps at SS and 37.8 ps at FF in every mode, 0 pins over | r23b, check_clock_slew |
+| shift groups at least 1.0 ns apart, each within 80 ps, SS and FF | 1.134 ns (SS) and 1.185 ns (FF) apart, groups within 33.3 and 18.9 ps | r23b, check_stagger |
+| SLVT at most 25% of cells | 4.1% | r23b, check_vt |
+| static IR in shift at most 3% | VDD 0.26%, VSS 0.25% at 27.020 mW (est.) | r23b, check_ir_shift |
+| scan chains flushed on the routed netlist | 16 chains of 1301 to 1302 cells, 62669 bits, 0 mismatches | r23b, check_scan_shift |
+| no control output unknown after reset (four-state) | none unknown, RTL and synthesised netlist | r23b, check_reset_x |
+| hand-off views against the layout: LEF abstract, chain description, timing models within 5 ps of flat timing | LEF abstract PASS; chain description PASS; 6 of 6 timing models pass, within 1.2 ps | r23b |
+| die area at most 50,480 um2 (outline frozen with the RTL) | 50,461 um2 (249.858 x 201.960 um), unchanged | r23b |
+| one pixel per eye per cycle, video in to packed out at most 12 cycles | 0.9945 pairs per cycle, 11 cycles (sign-off bench) | r23b |
 
-Closed: every target of release 1.1 above, the clock slew of r21d (the
-ECO stage's repair, runs r21e and r22a), and the CI dry run (`bash
-.ci/run` in a fresh clone with an empty HOME, 920 s, on 4ee5fae with the
-records of r22).
+Closed: both handshake faults (a write lost at a pclk reset late in its
+handshake, and the first status word after a pclk reset that never
+arrived), with their tests, the new layout and its sign-off in every
+mode; every target above; and the hold buffer margin that release 1.1
+left open (2.47%, now 1.49%). @CI@
 
 Open:
 
-- the ready inputs' setup margin, listed in `signoff/pending`: +87.2 ps
-  in r22a against +31.1 ps in r20f; r22 traces the difference to the
-  timing repair's sizing of the input buffer and the logic after it,
-  while the hold delay that r13 gives as the paths' weakness stands;
+- the ready inputs' setup margin, listed in `signoff/pending`: +23.1 ps
+  at SS in r23b (wb_r_ready), now the block's worst func path, with the
+  worst internal path at +30.7 ps; r22a had +87.2 ps and r20f +31.1 ps.
+  r22 traces the swings to the timing repair's sizing of the input buffer
+  and the logic after it, while the hold delay that r13 gives as the
+  paths' weakness stands;
 - about 3,300 register bits with a synchronous reset keep hold
   multiplexers (the blend and pack stages and other banks that load in
   nearly every workload cycle, and banks under 8 bits), although the
   measured figures say that their idle saving would pay; listed in
   `signoff/pending`;
-- hold buffers are 2.47% of cell area, 0.03 points under the release
-  target. r22 traces the rise from r20f's 1.95%: 429 buffers on shift
-  paths between the ring and configuration registers that the scan cut
-  put in the ring's group, and 243 more behind the video inputs, whose
-  flops now lie beside their ports; the SRAM inputs fed from gated flops
-  take 1,495 (0.86% of cell area), which r20 traces to the gate's stage
-  in the clock path;
-- with the layout's copies counted, 76 gates (962 bits) save less than
-  three times their cost, though each saves more than it costs (r22a);
-- three mutants of the new RTL survive the bench (101, 105, 107, within
-  the sign-off bars; r21 and r22 list them); the testbench is locked, so
-  no better test was added.
+- with the layout's copies counted, 83 gates (897 bits) save less than
+  three times their cost, though each saves more than it costs (r23b);
+- three mutants of the RTL survive the testbench (102, 106 and 108 in
+  r23b's numbering, the same three lines as r22's 101, 105 and 107),
+  within the sign-off bars; the testbench is locked, so no better test
+  was added;
+- `make equivalence-previous` no longer proves the present RTL as a
+  whole: its netlists proof fails at the handshake registers and leaves
+  the other points undecided (r23a);
+- in the unit bench, the old RTL's status fault shows with two ring_clk
+  edges in the pause but not with one, and two changes of the new RTL are
+  not caught: a take not held off by pal_we (a margin that a zero-delay
+  simulation cannot see) and a ring side that reads the acknowledge
+  without its synchroniser (left to the sign-off crossing check) (r23).
 
 ## Using the repository
 
@@ -135,7 +166,8 @@ their versions and the step each one runs, are listed in
 | `make bump-points` | rewrites the sign-off configuration's supply feed points from the routed layout |
 | `make check-scripts`, `make check-scripts-selftest` | the project's own checks on the routed layout and its views, and each of them seen to fail on its bad input |
 | `make power-use` | gate duty on the synthesised netlist, then the power of a busy and an idle window of the workload on the routed layout and the power in use, with each gate's cost and saving; `make power-selftest` shows each of its checks failing on a bad input |
-| `make equivalence-previous` | proves the checkout's RTL equivalent to release 1.0's (d820cda), gates read as enables; `make equivalence-previous-selftest` expects a gate that misses a clear to fail |
+| `make equivalence-previous` | compares the checkout's RTL with release 1.0's (d820cda), gates read as enables: at commit 4ee5fae it proves them equivalent, and from 9674e8a on it fails at the handshake registers; `make equivalence-previous-selftest` expects a gate that misses a clear to fail |
+| `bash tests/units/ring/run.sh` | the ring node and handshake unit benches (part of `make ci`); `RTL_DIR=DIR` runs them on another copy of the RTL |
 | `make hold-buffer-paths` | traces each hold buffer of the routed layout to the path that needs it, by end, start, clock nets and scene |
 | `make icg-case` | times the gated-flop case of `tests/cases/icg_shift` in each timer |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench cases from the reference model |
