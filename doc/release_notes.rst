@@ -57,7 +57,9 @@ constraints, flow and sign-off configuration.
 
 Release 1.2 is signed off. ``make signoff`` from a clean checkout of
 9674e8a ended SIGNOFF PASS, and every one of the project's own checks
-passed after it (run r23b). The figures above come from r23b; the README
+passed after it (run r23b). ``signoff run signoff/peony_s3d.toml
+--release`` on that build then ended SIGNOFF PASS as well (run r23c). The
+figures above come from r23b; the README
 gives them against the targets, and the run record of r23 gives every
 result line.
 

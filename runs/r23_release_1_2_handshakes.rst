@@ -377,3 +377,45 @@ Not run or not checked
   were not reproduced in the unit bench, which found the fault at the
   offsets given above instead.
 - The locked testbench has no case that reaches either fault.
+- The window of pixels that may show either entry around a palette write
+  (specification, Configuration) is counted from the RTL, not measured:
+  the request rises at the ring edge that takes the alpha byte, or up to
+  about 4 ring_clk cycles and 4 pclk cycles later when the last
+  acknowledge is still high, and the palette memory is written at most 6
+  pclk edges after the request rises (two synchroniser stages, a cycle of
+  metastability, the take, the write strobe and the memory's edge).
+
+r23c: the release bars on r23b's build
+--------------------------------------
+
+``signoff run signoff/peony_s3d.toml -j 6 --release --out
+build/signoff/release`` on r23b's build, from 04:42 to 06:05 (5,058 s),
+started once r23b's sign-off run had ended and sharing the machine with
+r23b's views and project checks, ``make power-use`` and a CI dry run. It
+ended SIGNOFF PASS, and its record check compared its figures with the
+runs/signoff.csv that r23b wrote:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 350 s
+   PASS  slack        54 of 54 items passed, 1030 s
+   PASS  bench        16 of 16 items passed, 2027 s
+   PASS  rtl          7 of 7 items passed, 2751 s
+   PASS  drc          3 of 3 items passed, 4560 s
+   PASS  gatesim      24 of 24 items passed, 4642 s
+   PASS  mutants      2 of 2 items passed, 5058 s
+           note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 102 (control): rtl/s3d_plane_fetch.sv:109: 'state == READER_IDLE' stuck at 1, in the logic of u_plane_fetch.u_position.frame_start
+           note: survivor 106 (control): rtl/s3d_plane_runs.sv:161: u_plane_fetch.g_runs[0].u_runs.second_valid stuck at 1 in 'first_valid | second_valid', in the logic of u_plane_fetch.g_runs[0].u_runs.g_entry[3].first_here
+           note: survivor 108 (control): rtl/s3d_palette.sv:157: 'count_next != '0' stuck at 1, in the logic of u_palette.plane_valid
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS peony_s3d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lines not shown (lock, placement, size, structure, design, grid, LVS,
+equiv, macros, electrical, parasitics, corners, power, ir, exceptions,
+clocks, constrained, sdc, coverage, routing, goals) passed as well.
+
+A CI dry run, ``bash .ci/run`` in a fresh clone of d512954 (9674e8a with
+the unit benches, the power windows and these records) with an empty
+HOME, passed in 718 s; its unit benches ran all 21 runs of
+tests/units/ring/run.sh.

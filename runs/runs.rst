@@ -479,3 +479,15 @@ A dash means the stage did not produce the figure.
      - 83 edges over adjusted capacity, none full
      - 0
      - r23_release_1_2_handshakes.rst
+   * - r23c
+     - 9674e8a (r23b's build)
+     - release run, SIGNOFF PASS (record 18 of 18)
+     - 48
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r23_release_1_2_handshakes.rst

@@ -1,7 +1,7 @@
 # Peony-S3D
 
-**Release 1.2, commit 9674e8a: signed off** (run r23b; the figures below
-come from r23b). Releases 1.0 (d820cda) and 1.1 (4ee5fae) stay in the
+**Release 1.2, commit 9674e8a: signed off** (runs r23b and r23c; the
+figures below come from r23b). Releases 1.0 (d820cda) and 1.1 (4ee5fae) stay in the
 table of releases.
 
 Peony-S3D is the stereo format packer and subtitle depth placer of a 3D TV
@@ -30,7 +30,7 @@ and their records are in [runs/](runs/runs.rst).
 |---|---|---|---|---|---|---|---|
 | 1.0 | d820cda | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r16), `--release` SIGNOFF PASS (r17) | +26.0 / +251.0 ps | +7.0 ps | 82.5 / 70.93 mW | 90,262 | 4.04% |
 | 1.1 | 4ee5fae | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r22a), `--release` SIGNOFF PASS (r22b) | +73.4 / +312.7 ps | +5.7 ps | 76.20 / 64.25 mW | 76,859 | 2.47% |
-| 1.2 | 9674e8a | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r23b) | +23.1 / +262.9 ps | +5.8 ps | 76.60 / 64.23 mW | 73,967 | 1.49% |
+| 1.2 | 9674e8a | signed off: `make signoff` from a clean checkout SIGNOFF PASS with every project check (r23b), `--release` SIGNOFF PASS (r23c) | +23.1 / +262.9 ps | +5.8 ps | 76.60 / 64.23 mW | 73,967 | 1.49% |
 
 Release 1.0 is rebuilt from commit d820cda with `make signoff`; its
 release notes and run records (r16, r17) stay as they were. Release 1.1
@@ -89,10 +89,14 @@ are ordered:
   window of the workload, is measured by `make power-use` (runs r18, r20,
   r21 and r22).
 
+## Status
+
 **Release 1.2 is signed off.** `make signoff` from a clean checkout of
 9674e8a ended SIGNOFF PASS with every one of the project's checks passing,
-and runs/signoff.csv was recorded from it (run r23b). The figures below
-come from r23b, the flow of 9674e8a at 8 threads.
+and runs/signoff.csv was recorded from it (run r23b); `signoff run
+signoff/peony_s3d.toml --release` on that build then ended SIGNOFF PASS
+(run r23c). The figures below come from r23b, the flow of 9674e8a at 8
+threads.
 
 | target | measured | run |
 |---|---|---|
@@ -116,8 +120,9 @@ come from r23b, the flow of 9674e8a at 8 threads.
 Closed: both handshake faults (a write lost at a pclk reset late in its
 handshake, and the first status word after a pclk reset that never
 arrived), with their tests, the new layout and its sign-off in every
-mode; every target above; and the hold buffer margin that release 1.1
-left open (2.47%, now 1.49%). @CI@
+mode; every target above; the hold buffer margin that release 1.1 left
+open (2.47%, now 1.49%); and the CI dry run (`bash .ci/run` in a fresh
+clone with an empty HOME, 718 s, on d512954, the records of r23b).
 
 Open:
 
